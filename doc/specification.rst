@@ -1,0 +1,370 @@
+Andover-DES specification
+=========================
+
+Andover-DES sits in a surround-view ECU between an external front end, which recovers four camera links, and two
+external D-PHY transmitters. It checks and buffers the CSI-2 packets of the four links and sends them again on two
+8-bit outputs. It is one flat block with its pad ring in IHP SG13G2, the level ``andover``, with the pad-level top
+``andover_chip`` and the core ``andover_core``. What is seen at the pins and registers is in the Andover-DES interface
+document. This document describes how the chip does it, its clocks, floorplan and budgets.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Clock
+   * - Link receiver
+     - ``link_rx``
+     - 4
+     - ``link_clk``
+   * - Line FIFO
+     - ``line_fifo``, with two ``sram_2p_1024x32`` and an ``mbist_collar``
+     - 4
+     - write ``link_clk``, read ``core_clk``
+   * - Remap and line scheduler
+     - ``line_sched``
+     - 1
+     - ``core_clk``
+   * - Output builder
+     - ``csi2_tx``
+     - 2
+     - ``core_clk``
+   * - SPI slave and register bank
+     - ``spi_regs``
+     - 1
+     - ``spi_sclk``, ``core_clk``
+   * - Memory BIST sequencer
+     - ``mbist``
+     - 1
+     - ``core_clk``
+
+Link receiver
+~~~~~~~~~~~~~
+
+The receiver captures four data bits and the control pin on both edges of ``link_clk``, so each link cycle gives one
+byte with its valid and error flags. The aligner shifts valid bytes into a window and tests one candidate block every
+nine valid bytes. Because the transmitter adds the check bits after scrambling, the receiver can align and correct the
+line bits first and descramble only corrected data. A single line error is then always corrected, where a
+descrambler ahead of the decoder would triple it. The Hsiao decoder and everything after it load only on the block
+strobe, once every nine cycles.
+
+The descrambler hands eight bytes per block to the parser, one byte per cycle. The parser finds sync bytes, checks the
+header ECC, looks up the context, counts the payload, checks the CRC and keeps the per-context line state. Packets on an
+unbound or disabled channel are dropped at their header and never reach the FIFO.
+
+Line FIFO
+~~~~~~~~~
+
+Each link owns two ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros behind the wrapper ``sram_2p_1024x32``. Together they
+form one buffer of 2,048 words, which holds five 1280-pixel RAW10 lines of 401 words. Address bit 10 selects the macro,
+so each access enables one macro only. Port A writes on the link clock and port B reads on the core clock. ``A_DLY``
+and ``B_DLY`` are tied to 1.
+
+A packet is stored as its header word followed by its payload words, four bytes to a word, byte 0 in bits 7:0. The
+last word is padded with zeros. The header word is written last, at the packet's end, into the slot reserved at its
+start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - error mark (CRC mismatch, uncorrectable block or cut)
+   * - 30
+     - long packet
+   * - 29:26
+     - context number
+   * - 25:20
+     - data type
+   * - 19:16
+     - zero
+   * - 15:0
+     - word count, or short-packet data
+
+The write pointer reserves ``1 + ceil(WC/4)`` words at admission. The committed pointer, which the read side sees,
+walks from the packet's first word to its end one word per link cycle once the header word is written. The read pointer
+also moves one word at a time. Both therefore pass between the clock domains in Gray code through ``sync_2ff``
+synchronizers. Pointers are 12 bits, 11 address bits and a wrap bit. A cut packet is closed by writing zero words, one
+per link cycle, up to its reserved end, and then its header word with the error mark.
+
+Remap and line scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read pointers, the occupancy of each FIFO, the head registers and the grant sit together in ``line_sched``,
+because the loop from occupancy through the grant to the next read address must close in one core cycle. A link's
+head register loads the header word of its oldest committed packet as soon as it is visible. For each output the
+scheduler then grants a whole packet from the links whose head maps to that output, the fullest FIFO first and
+round-robin on a tie. A head whose context has been disabled is discarded: the read pointer steps over its words at
+one word per cycle and the packet is counted.
+
+The SRAM read address goes from the read pointer through one register stage in the link's ``line_fifo`` channel, and
+read data is captured beside the macro and registered again before it crosses the core. Each link's part of the
+scheduler runs on that link's read-side gated clock, so only a small common part runs while any packet waits.
+
+Output builder
+~~~~~~~~~~~~~~
+
+On a grant the builder builds the header from the granted head (new virtual channel, data type, word count, ECC)
+while the scheduler fetches the first payload words. Payload words arrive through a skid buffer of four words, and
+the builder sends one byte per core cycle and then the CRC-16. It starts the header only when the payload can follow
+without a gap. The first header byte reaches the pad register within six cycles of the grant. ``outM_clk`` is the
+builder's gated clock, forwarded through an output pad in phase with the data. The builder's gate opens as soon as a
+packet for that output waits, before any grant, and closes 16 cycles after the output's last packet.
+
+SPI slave and register bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI slave shifts in the command, address and write data on ``spi_sclk``. The register bank lives in the core
+domain and is reached by a toggle handshake. The request toggle, command, address and write data sit in flops that only
+``rst_n`` clears, and they stay stable until the core acknowledges, so raising ``spi_cs_n`` right after the 64th
+clock cannot disturb a write that is still crossing. ``spi_cs_n`` clears only the bit counter and the shift register.
+A read request leaves after the address, and the read data is loaded into the shift register at the end of the
+turnaround, under an acknowledge synchronized into the SPI domain.
+
+Registers of a link that live in the link domain (counters, bindings and context state) are reached through a second
+toggle handshake between the register bank and the receiver. A request that gets no acknowledge within 48 core cycles
+returns ``0xFFFFFFFF``. ``CTX_BIND`` is written both to the receiver and to a core-domain copy of its enable bits,
+which the scheduler uses to discard packets of disabled contexts. ``REMAP`` lives in the core domain.
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- sequencer in the core domain drives the collar in each link channel. The collar drives the macros' BIST
+ports: writes through port A, reads through port B, both clocked by the BIST's gated core clock. It compares read
+data beside the macro. BIST tests one link's pair at a time, the two macros side by side, about 0.1 ms a pair, so its
+current stays within the full-load envelope. ``A_BIST_EN`` switches the macro's port A clock from the link clock to
+the core clock, so the BIST enables change only while the link write-side gate, the FIFO read-side gate and the BIST
+gate are all closed. Every FIFO is emptied when the BIST ends.
+
+Unit interfaces
+---------------
+
+All buses below are named from the view of the unit that owns the file. ``N`` is a link and ``M`` an output.
+
+``link_rx`` (one per link), ``VC_CONTEXTS`` parameter, clocked by its link root-gated clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``
+     - in
+     - link clock after the link's root gate
+   * - ``rst_n``
+     - in
+     - chip reset, synchronized to ``link_clk``; clears bindings
+   * - ``hold``
+     - in
+     - soft reset of the receiver, synchronized to ``link_clk``; clears all but the bindings
+   * - ``test_enable``
+     - in
+     - ``scan_en AND test_mode``, to its clock gates
+   * - ``pin_data[3:0]``, ``pin_ctl``
+     - in
+     - from the pads
+   * - ``pkt_start``
+     - out
+     - one cycle, an accepted header of a bound context
+   * - ``pkt_long``, ``pkt_ctx[3:0]``, ``pkt_dt[5:0]``, ``pkt_wc[15:0]``
+     - out
+     - header fields, valid with ``pkt_start``
+   * - ``pkt_byte_valid``, ``pkt_byte[7:0]``
+     - out
+     - payload bytes in order, at most one per cycle
+   * - ``pkt_end``, ``pkt_error``
+     - out
+     - one cycle, at least one cycle after ``pkt_start``, error mark valid with it
+   * - ``pkt_cut``
+     - out
+     - with ``pkt_end``: the packet was cut and must be zero-filled
+   * - ``reg_req``
+     - in
+     - toggle from the register bank (core domain), synchronized inside
+   * - ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - stable while a request is open
+   * - ``reg_ack``
+     - out
+     - toggle, equal to the synchronized request once served
+   * - ``reg_rdata[31:0]``
+     - out
+     - stable while ``reg_ack`` equals the request
+   * - ``overflow_count[15:0]``
+     - in
+     - ``PKT_OVERFLOW`` from the FIFO write side, read at offset 0x07
+
+``line_fifo`` (one per link):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``wr_clk``
+     - in
+     - link clock after the link's root gate; the write side adds its own gate
+   * - ``wr_rst_n``
+     - in
+     - write side reset, link domain: chip reset, link hold or flush hold
+   * - ``test_enable``
+     - in
+     - to its clock gates
+   * - ``pkt_*``
+     - in
+     - from ``link_rx``
+   * - ``overflow_count[15:0]``
+     - out
+     - to ``link_rx``
+   * - ``wr_commit_gray[11:0]``
+     - out
+     - committed pointer, Gray code, from a flop in the link domain
+   * - ``rd_ptr_gray[11:0]``
+     - in
+     - read pointer, Gray code, from ``line_sched``
+   * - ``rd_clk``
+     - in
+     - the FIFO read-side gated core clock
+   * - ``rd_rst_n``
+     - in
+     - core-domain reset of the read side
+   * - ``rd_enable``, ``rd_addr[10:0]``
+     - in
+     - read request from ``line_sched``, registered here before the macro
+   * - ``rd_data[31:0]``
+     - out
+     - read word, three ``rd_clk`` cycles after the request: request register, macro, capture register
+   * - ``bist_*``
+     - in/out
+     - from ``mbist``, see the BIST sequencer
+
+``line_sched``, on the core clock and four read-side gated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rd_clk[3:0]``
+     - in
+     - scheduler gated clock, and each link's read-side gated clock
+   * - ``rst_n``
+     - in
+     - core-domain reset, held by the datapath reset
+   * - ``wr_commit_gray[N]``
+     - in
+     - from each ``line_fifo``, synchronized here
+   * - ``rd_ptr_gray[N]``, ``rd_enable[N]``, ``rd_addr[N]``
+     - out
+     - to each ``line_fifo``
+   * - ``rd_data[N]``
+     - in
+     - from each ``line_fifo``
+   * - ``ctx_enable[N][c]``, ``remap_output[N][c]``, ``remap_vc[N][c]``
+     - in
+     - from the register bank
+   * - ``out_enable[1:0]``
+     - in
+     - from the register bank
+   * - ``grant_valid[M]`` and the granted header
+     - out
+     - to builder M: ``grant_long``, ``grant_dt``, ``grant_wc``, ``grant_vc``, ``grant_error``
+   * - ``word_pop[M]``, ``word_valid[M]``, ``word_data[M]``
+     - in/out
+     - payload fetch: one pop asks for one word, which returns later with ``word_valid``
+   * - ``packet_done[M]``
+     - in
+     - builder M has sent its last byte
+   * - ``waiting[M]``
+     - out
+     - a head waits for output M, from a flop, to open the builder's gate
+   * - ``discard_count[N]``
+     - out
+     - ``PKT_DISCARDED_N``
+   * - ``flush_req[N]``, ``flush_done[N]``
+     - in/out
+     - FIFO flush for the link and datapath resets
+
+``csi2_tx`` (one per output): ``clk`` (the builder's gated clock, also forwarded as ``outM_clk``), ``rst_n``, the grant
+and payload ports above, and ``out_data[7:0]``, ``out_valid`` from flops, which are the pad registers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - north pad
+     - 10 ns
+     - 0.3 / 0.05 ns
+   * - ``link_clk``
+     - west pad, forwarded with all links
+     - 20 ns
+     - 0.6 / 0.05 ns
+   * - ``spi_sclk``
+     - north pad
+     - 100 ns
+     - 3 / 0.05 ns
+   * - ``out0_clk``, ``out1_clk``
+     - ``core_clk`` forwarded to east pads
+     - 10 ns
+     - 0.3 / 0.05 ns
+
+The three source clocks are asynchronous to one another. Gating cuts in at the root of each tree, ahead of most of its
+insertion delay, through the wrapper ``clock_gate`` (``sg13g2_slgcp_1``). The ``core_clk`` tree has root gates for
+the scheduler, each builder, each FIFO read side with its B port, the register bank and the BIST. The ``link_clk`` tree
+has one root gate per link, and each receiver has second-level gates for its parser and contexts and for its FIFO
+write side. A root gate is clocked about a branch's insertion delay earlier than the flops, so every root gate's enable
+comes straight from an ungated flop that decides one cycle ahead. Only such wake-up flops, the pointer synchronizers and
+the reset synchronizers stay ungated.
+
+``rst_n`` asserts asynchronously, and the core and link domains each release their copy through ``reset_sync``. The
+SPI shift logic is cleared while ``rst_n`` is low or ``spi_cs_n`` is high. No reset ever clears one side of a FIFO's
+pointer pair alone: a link reset or the datapath reset first makes the read side finish or cut its packet, clear its
+pointer and head, and raise ``flush_done``, and only then may the write side leave reset. In test mode the reset
+synchronizers are bypassed and ``rst_n`` acts directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Active
+   * - ``func``
+     - 0
+     - 0
+     - all
+     - normal operation
+   * - ``bist``
+     - 0
+     - 0
+     - ``core_clk``, ``spi_sclk``
+     - BIST through the macros' BIST ports
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` at 20 MHz
+     - eight scan chains
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk`` at 20 MHz
+     - one capture pulse
+
+In test mode a ``clock_mux`` at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
+shifts on one clock. Scan enable at each flop is ``scan_en AND test_mode``.
