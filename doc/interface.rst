@@ -411,13 +411,14 @@ Resets
    * - link reset (``RESET_CONTROL`` bit N)
      - Link N's pins are ignored, its receiver, counters and FIFO write side are held, and its contexts lose their
        frame state. Bindings and remap entries are kept. A packet of link N that an output is sending is finished.
-       Then link N's FIFO is emptied. ``RESET_STATUS`` bit N is high from the write until the link runs again, which is
-       within 2 us after the bit is cleared. The link then hunts for lock afresh.
+       Then link N's FIFO is emptied. ``RESET_STATUS`` bit N is high while the FIFO is empty and its write side held.
+       It rises within 1 us after the packet being sent is finished, and falls within 1 us after the bit is cleared.
+       The link then hunts for lock afresh.
    * - datapath reset (``RESET_CONTROL`` bit 8)
      - The scheduler and both outputs are cleared and every FIFO is emptied. A packet being sent is cut short:
        ``outM_valid`` falls, and ``outM_clk`` keeps running for at least 16 cycles with ``outM_valid`` low. The link
        write sides are held while the bit is set, so packets that arrive meanwhile are lost. Registers keep their
-       contents. ``RESET_STATUS`` bit 8 follows as for a link reset.
+       contents. ``RESET_STATUS`` bit 8 is high when every FIFO is empty and held under this bit.
 
 No pin or register accepts a transfer while the logic behind it is in reset: bytes of a link under reset are ignored,
 and an output under the datapath reset sends nothing. Registers stay readable and writable in every soft reset.

@@ -293,6 +293,33 @@ All buses below are named from the view of the unit that owns the file. ``N`` is
      - in/out
      - FIFO flush for the link and datapath resets
 
+The BIST ports of ``line_fifo`` are driven by flops in ``mbist``: ``bist_clk`` (the BIST gated core clock),
+``bist_en`` (static while a pair is tested, to ``A_BIST_EN`` and ``B_BIST_EN`` of both macros), ``bist_write``,
+``bist_read``, ``bist_addr[9:0]`` and ``bist_data`` (the background bit, written as 32 copies). Both macros of the pair
+take the same operation in the same cycle. ``bist_mismatch[1:0]`` comes from flops in the collar and is high in the
+second ``bist_clk`` cycle after a cycle with ``bist_read``, when macro k returned a word other than 32 copies of that
+cycle's ``bist_data``.
+
+Flush handshake, per link, all in the core domain except where named:
+
+#. ``line_sched`` takes ``flush_req[N]`` (the link reset bit or the datapath reset bit) and ``dp_clear`` (the
+   datapath reset bit, which cuts any packet being sent).
+#. It raises ``wr_hold[N]`` at once. ``andover_core`` synchronizes it into the link domain, where it holds the FIFO
+   write side in reset (pointers to zero).
+#. It stops granting link N. With ``dp_clear`` low it waits for a packet of link N being sent to finish. It then clears
+   the read pointer and head register and ignores the synchronized committed pointer.
+#. ``flushed[N]`` is high once that is done and the synchronized committed pointer reads zero. It feeds
+   ``RESET_STATUS``.
+#. When ``flush_req[N]`` falls, ``wr_hold[N]`` falls in the next cycle and ``flushed[N]`` with it, and the read side uses
+   the committed pointer again. Both pointers are zero, so the FIFO is empty and consistent.
+
+Clock gates sit in the unit whose flops they clock, and take the ungated clock of their tree, so the flow can place them
+beside the root. ``andover_core`` holds the four ``link_clk`` root gates, opened by an ungated flop while the link's
+receiver or write side is not held, and closed four cycles after both are held. ``line_sched`` holds its common gate
+and the four read-side gates, and drives ``rd_clk[N]`` to each ``line_fifo``. ``csi2_tx`` holds its gate and drives
+``out_clk``. ``spi_regs`` holds the register bank gate and ``mbist`` the BIST gate. Each gate's enable comes from an
+ungated flop in its unit that decides one cycle ahead. Every gate's ``test_enable`` is ``scan_en AND test_mode``.
+
 ``csi2_tx`` (one per output): ``clk`` (the builder's gated clock, also forwarded as ``outM_clk``), ``rst_n``, the grant
 and payload ports above, and ``out_data[7:0]``, ``out_valid`` from flops, which are the pad registers.
 

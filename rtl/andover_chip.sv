@@ -1,5 +1,7 @@
 // Chip top: the pad ring around the core
-module andover_chip (
+module andover_chip #(
+  parameter int VC_CONTEXTS = 8
+) (
   input  wire [3:0] link0_data,
   input  wire       link0_ctl,
   input  wire [3:0] link1_data,
@@ -115,7 +117,9 @@ module andover_chip (
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_north_0 ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_north_0 ();
 
-  andover_core u_core (
+  andover_core #(
+    .VC_CONTEXTS (VC_CONTEXTS)
+  ) u_core (
     .link0_data (link_data_core[0]),
     .link0_ctl  (link_ctl_core[0]),
     .link1_data (link_data_core[1]),
