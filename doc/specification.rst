@@ -395,3 +395,96 @@ synchronizers are bypassed and ``rst_n`` acts directly.
 
 In test mode a ``clock_mux`` at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
 shifts on one clock. Scan enable at each flop is ``scan_en AND test_mode``.
+
+Budgets
+-------
+
+**SRAM read.** ``B_CLK`` to ``B_DOUT`` is 7.4 to 7.6 ns at the slow corner, 8.0 ns with the 5% derate. After 0.3 ns of
+uncertainty and a flop's setup of about 0.2 ns, about 1.5 ns is left for clock skew and wire. So ``B_DOUT`` is captured
+by flops within 100 um of the macro's pins, and the macro's clock must not arrive later than theirs. The captured word
+crosses the core in a cycle of its own.
+
+**Link capture.** A link edge comes every 10 ns. Data is valid at the pin from 4.0 ns after an edge until 1.0 ns after
+the next, and the opposite edge captures it. Setup has 10 - 4.0 - 0.6 = 5.4 ns for the pad, the clock tree difference
+and the flop, so about 5 ns to spare. Hold needs the clock to reach the capture flops no more than about 0.9 ns after
+the data, so the capture flops sit beside their pads and hold repair pads the data inputs where the branch is longer.
+
+**Outputs.** Data and ``outM_clk`` both leave through ``sg13g2_IOPadOut16mA`` into 10 pF, about 4.5 ns at the slow
+corner, so the pad delays cancel. Setup has 10 - 4.5 - 0.3, about 5 ns. Hold against the same edge needs the data path
+slower than the clock path by the 50 ps uncertainty plus both pads' derates, about 0.5 ns, which hold repair adds on the
+data side. The output pins are listed as macro pins in the sign-off configuration, since 10 pF is beyond the pad's
+Liberty limit but within its tables.
+
+**Gate enables and the scheduler loop.** A root gate's enable has about 10 ns less the branch's insertion delay (about
+1.5 ns). The occupancy loop (subtract, compare across four links, grant, next read pointer) must fit in one 10 ns cycle
+with no wire longer than the scheduler's own area.
+
+**SPI.** ``spi_mosi`` has 40 ns of input delay against a 100 ns clock. ``spi_miso`` is launched on the falling edge and
+sampled on the next rising one, so after 40 ns of output delay and 3 ns of uncertainty it has 100 / 2 - 40 - 3 = 7 ns
+for the clock pad and tree, its flop and the output pad. It uses an ``sg13g2_IOPadOut30mA`` with its flop beside it.
+
+**Crossings.** Asynchronous crossings carry ``set_max_delay -ignore_clock_latency`` of the smaller of the two clock
+periods (10 ns between core and link, and between core and SPI) with ``set_false_path -hold``, so a Gray pointer never
+has two changes in flight. Test-mode port budgets, which the requirements leave open, are 20% of the test clock period
+each way.
+
+**Static IR drop.** The limit is 2% per rail at 1.25 times full-load power, which is 1.6% at full-load power, the figure
+sign-off measures. There is one level, so the whole limit belongs to it.
+
+Throughput
+----------
+
+A link carries 8 data bytes in every 9 link cycles, 44.4 MB/s. A 1280-pixel RAW10 line is a 1600-byte payload with
+7 bytes of sync, header and CRC, and at least 8 idle bytes follow it, so a link at full rate sends a line every 1,817
+link cycles (36.3 us), 44.0 MB/s of payload. A 1280x800 camera at 30 fps needs 38.4 MB/s, which leaves 13% for
+blanking. An output sends one byte per core cycle, and a line costs 1,606 bytes plus at least 2 idle cycles, so it
+carries 99.5 MB/s of payload, against 88 MB/s from two links at full rate.
+
+Power
+-----
+
+Idle is every link sending idle blocks with lock held and error counters running. Partial load is links 0 and 1 at
+rate into output 0. Full load is every link at rate with alternating pixel data, and it is the IR workload. Idle
+standard-cell power must stay at or below 18% of full load and partial load at or below 60%. Partial load costs about
+(full + idle + common) / 2, where common is the scheduler's shared part and the ungated core trunk, so idle plus common
+must stay under 20% of full load, and idle is aimed at 10%. At idle only the receivers' capture, aligner, decoder and
+descrambler run, together with the ungated tree trunks. No SRAM is enabled, and the core clock stops at the root
+gates.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells each (plan)
+     - Flops each (plan)
+     - Total cells (plan)
+   * - Link receiver, 8 contexts
+     - 4,500
+     - 1,000
+     - 18,000
+   * - Line FIFO control, head register and BIST collar
+     - 1,000
+     - 250
+     - 4,000
+   * - Remap and scheduler
+     - 1,800
+     - 350
+     - 1,800
+   * - Output builder
+     - 1,200
+     - 250
+     - 2,400
+   * - SPI and registers
+     - 1,500
+     - 500
+     - 1,500
+   * - BIST sequencer, clocking, resets, test
+     - 1,000
+     - 160
+     - 1,000
+
+A context costs about 100 cells in a receiver and the remap table, so ``VC_CONTEXTS`` moves the total by about 400
+cells a step. It is set within 4 to 16 after the first synthesis to come nearest 32,000 cells.

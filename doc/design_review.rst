@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a
+case that broke the plan, how serious it was, the fix now in the specification, and the bench run or sign-off check
+that covers it. A second reading of the plan later added the rows R2-1 to R2-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the descrambler ahead of the decoder, one flipped line bit becomes three errors (at p, p+39 and p+58), so no
+       single line error is corrected and 14 of 72 are miscorrected.
+     - serious
+     - Check bits are added after scrambling. The receiver corrects line bits first and descrambles corrected data.
+     - bench ``link_errors``: single and double errors at every bit offset, corrected and uncorrectable counts
+   * - DR-2
+     - A context bound with its remap disabled fills the FIFO, and every later line of that link is dropped.
+     - serious
+     - The enable sits in the link-domain binding and unbound packets are dropped at the header. A head disabled after
+       it was written is discarded and counted.
+     - bench ``remap`` and ``contexts``: a context disabled in mid-traffic while the others keep flowing
+   * - DR-3
+     - Seven cycles to the pad register plus the pad delay put the first byte on the pin after 70 ns.
+     - minor
+     - Six cycles from grant to the pad register.
+     - bench ``remap`` measures the latency at the pins; the placed timing report shows the pad delay
+   * - DR-4
+     - The datapath reset cleared the read pointer alone, so old lines were sent again and the Gray pointer jumped.
+     - serious
+     - No reset clears one side of a pointer pair alone. The read side flushes, clears and acknowledges before the
+       write side leaves reset.
+     - bench ``resets``: each reset alone in mid-line, no line repeated or corrupted, first access after release
+   * - DR-5
+     - A BIST start during traffic overwrote queued lines, and ``A_BIST_EN`` switched a live macro clock.
+     - serious
+     - BIST starts only with every reset held and flushed, switches the enables with the clocks gated off, and leaves
+       the FIFOs empty.
+     - bench ``mbist``: a start during traffic is refused, then a full run passes
+   * - DR-6
+     - An eight-entry descriptor queue filled with short packets while the data area had room.
+     - serious
+     - No descriptor queue. Each packet's header word sits in the SRAM and admission counts it.
+     - bench ``overflow``: a stalled output with short and long packets mixed
+   * - DR-7
+     - The datapath reset stopped ``outM_clk`` together with ``outM_valid``, so the receiver's last sample kept valid high.
+     - serious
+     - The datapath reset loads the 16-cycle clock hold-off.
+     - bench ``resets``: at least two ``outM_clk`` edges with ``outM_valid`` low
+   * - DR-8
+     - The SPI reset was released by ``spi_sclk``, which only runs in a frame, so the first write after reset was lost.
+     - serious
+     - The SPI shift logic is cleared by ``rst_n`` or ``spi_cs_n`` and released by the falling edge of ``spi_cs_n``.
+     - bench ``spi`` and ``resets``: a frame in the first cycle after each reset
+   * - DR-9
+     - Idle at the allowed 18% with a shared scheduler clock puts partial load near 63% of full load.
+     - serious
+     - Each link's scheduler state is behind its read-side gate, the decoder loads only on the block strobe, and idle
+       is aimed at 10%.
+     - power estimate on the synthesized netlist with activity from the bench
+   * - DR-10
+     - BIST of all eight macros at once draws about 43 mW, eight times the full-load SRAM power.
+     - serious
+     - BIST tests one link's pair at a time.
+     - bench ``mbist``; the IR script's BIST workload
+   * - DR-11
+     - ``spi_miso`` launched on the falling edge has only 7 ns, and a 4 mA pad takes 8.7 ns into 10 pF.
+     - minor
+     - A 30 mA output pad with its flop beside it.
+     - sign-off timing of ``spi_miso`` in ``func``
+   * - DR-12
+     - In test mode the link tree is about 3 ns later than the core tree, so a chain hop between trees fails hold.
+     - minor
+     - Lockup latches where a chain changes tree, and hold repair in ``shift`` and ``capture``.
+     - sign-off hold in ``shift`` and ``capture``; scan shift simulation on the final netlist
+   * - DR-13
+     - A 20 ns bound on Gray pointers into the link domain lets two pointer changes be in flight.
+     - minor
+     - Every crossing is bounded by the smaller of the two periods, 10 ns.
+     - the SDC's ``set_max_delay`` values and sign-off's ``constrained`` check
+   * - R2-1
+     - After a lost header the parser hunts for 0xB8 inside the payload, where false headers pass the ECC about half
+       the time and a false long packet swallows many good lines.
+     - serious
+     - After a lost header the parser ignores sync bytes until eight zero bytes in a row, and then accepts only an
+       uncorrected header whose word count matches the context's expected count.
+     - bench ``link_errors``: a double error in a header block with sync bytes in the payload costs one line
+   * - R2-2
+     - Raising ``spi_cs_n`` right after the 64th clock cleared the address and data of a write still crossing to the
+       core.
+     - serious
+     - The request toggle, command, address and write data sit in flops that only ``rst_n`` clears.
+     - bench ``spi``: ``spi_cs_n`` raised at the falling edge after the 64th clock
+   * - R2-3
+     - The stored length of a cut packet was open, so its read side could misframe the FIFO or send stale words.
+     - serious
+     - A cut packet keeps its word count and reserved length, its missing words are written as zeros, and it is sent
+       with the CRC inverted.
+     - bench ``link_errors``: ``valid`` falls after 400 of 1600 bytes
+   * - R2-4
+     - A two-bit channel field left four of eight contexts unusable and folded channels 4 to 15 onto 0 to 3.
+     - serious
+     - Four-bit virtual channels in bindings, remap, parser and builder, with ``VC[3:2]`` in the ECC byte and the
+       26-bit header ECC.
+     - bench ``remap``: channels above 3 end to end
