@@ -1,0 +1,1097 @@
+#!/usr/bin/env python3
+"""Writes the bench's link streams, scripts and expected output packets into tests/cases/<test>/."""
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from andover_model import (  # noqa: E402
+    COUNTERS, FIFO_WORDS, SYNC, LinkRx, LinkTx, admit, avoid_sync_in_crc, crc16, decode_header, header_bytes,
+    output_packet, pixel_payload, schedule_order,
+)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+RAW10 = 0x2B
+FRAME_START = 0x00
+FRAME_END = 0x01
+LINE_WC = 1600
+SPI_RECORDS = 335
+LOCK_RECORDS = 2300
+
+# chip registers
+CHIP_ID = 0x0000
+RESET_CONTROL = 0x0001
+RESET_STATUS = 0x0002
+OUT_ENABLE = 0x0003
+BIST_CONTROL = 0x0004
+BIST_STATUS = 0x0005
+BIST_FAIL = 0x0006
+PKT_DISCARDED = 0x0010
+
+# link register offsets
+LINK_OFFSETS = {
+    "LINK_STATUS": 0x00, "BLOCKS_CORRECTED": 0x01, "BLOCKS_UNCORRECTABLE": 0x02, "BYTE_ERRORS": 0x03,
+    "HDR_CORRECTED": 0x04, "HDR_UNCORRECTABLE": 0x05, "PKT_UNBOUND": 0x06, "PKT_OVERFLOW": 0x07,
+    "LOCK_LOSSES": 0x08, "CTX_BIND": 0x10, "REMAP": 0x20, "CTX_FRAME": 0x30, "CTX_ERRORS": 0x40,
+}
+
+
+def link_register(link, name, ctx=0):
+    return 0x100 * (link + 1) + LINK_OFFSETS[name] + ctx
+
+
+# script operations, shared with the bench top
+OP = {
+    "START_LINKS": 0x01, "WAIT_POS": 0x02, "WAIT_NS": 0x03, "SPI_WRITE": 0x04, "SPI_READ": 0x05,
+    "SPI_RANGE": 0x06, "SPI_POLL": 0x07, "CHIP_RESET": 0x08, "PAUSE": 0x09, "RESUME": 0x0A,
+    "WAIT_OUT_HDR": 0x0B, "WAIT_DRAIN": 0x0C, "CHECK_LATENCY": 0x0D, "EDGE_MARK": 0x0E,
+    "CHECK_NO_EDGES": 0x0F, "CHECK_QUIET": 0x10, "LINK_CLOCK": 0x11, "FIGURES": 0x12, "END": 0xFF,
+}
+
+# expected entry flags, shared with the output monitor
+OPTIONAL = 1
+TRUNCATABLE = 2
+LINE = 4
+
+
+class Lazy:
+    """A script argument known only once the model has run."""
+
+    def __init__(self, function):
+        self.function = function
+
+
+class Scenario:
+    """One bench run: four link streams, the script, and the model's expected outputs."""
+
+    def __init__(self, name, seed, contexts=8):
+        self.name = name
+        self.tx = [LinkTx(seed * 16 + link) for link in range(4)]
+        self.contexts = contexts
+        self.ops = []
+        self.cursor = 0
+        self.binds = [[] for _ in range(4)]
+        self.bind_values = [[0] * contexts for _ in range(4)]
+        self.bind_checks = []
+        self.remaps = [[(0, 0)] * contexts for _ in range(4)]
+        self.out_timeline = [(0, 3)]
+        self.windows = []
+        self.extra_events = [[] for _ in range(4)]
+        self.line_tags = [0] * 4
+        self.rendered = False
+        self.rx_a = None
+        self.rx_b = None
+
+    # script
+
+    def op(self, name, a=0, b=0, c=0, d=0, note=""):
+        self.ops.append([OP[name], a, b, c, d, note])
+
+    def start(self):
+        self.op("START_LINKS", note="link streams start")
+        self.read(OUT_ENABLE, 3, note="OUT_ENABLE at its reset value")
+
+    def wait_pos(self, link, record, note=""):
+        self.op("WAIT_POS", link, record, note=note or f"link {link} reaches record {record}")
+        self.cursor = max(self.cursor, record)
+
+    def wait_ns(self, ns, note=""):
+        self.op("WAIT_NS", 0, ns, note=note or f"wait {ns} ns")
+        self.cursor += ns // 20
+
+    def write(self, address, data, note="", clocks=64, cs_at_fall=False, command=0x02):
+        self.op("SPI_WRITE", address, data, clocks, (command << 8) | int(cs_at_fall),
+                note=note or f"write 0x{address:04x} = 0x{data:x}")
+        self.cursor += SPI_RECORDS if clocks == 64 else SPI_RECORDS * clocks // 64 + 5
+
+    def read(self, address, expected, mask=0xFFFFFFFF, note=""):
+        self.op("SPI_READ", address, expected, mask, 0, note=note or f"read 0x{address:04x}")
+        self.cursor += SPI_RECORDS
+
+    def read_range(self, address, low, high, note=""):
+        self.op("SPI_RANGE", address, low, high, 0, note=note or f"read 0x{address:04x} in range")
+        self.cursor += SPI_RECORDS
+
+    def poll(self, address, expected, mask, timeout_us, note=""):
+        self.op("SPI_POLL", address, expected, mask, timeout_us, note=note or f"poll 0x{address:04x}")
+        self.cursor += SPI_RECORDS
+
+    def bind(self, link, ctx, vc, enable=True, note=""):
+        value = vc << 4 | int(enable)
+        self.write(link_register(link, "CTX_BIND", ctx), value, note or f"link {link} CTX_BIND[{ctx}] = VC {vc}"
+                   + ("" if enable else ", disabled"))
+        self.binds[link].append((self.cursor, ctx, value))
+        if value != self.bind_values[link][ctx]:
+            channels = (self.bind_values[link][ctx] >> 4, vc)
+            self.bind_checks.append((link, self.cursor - SPI_RECORDS, self.cursor + 600, channels))
+        self.bind_values[link][ctx] = value
+
+    def remap(self, link, ctx, output, vc, note=""):
+        self.remaps[link][ctx] = (output, vc)
+        self.write(link_register(link, "REMAP", ctx), vc << 4 | output,
+                   note or f"link {link} REMAP[{ctx}] = output {output}, VC {vc}")
+
+    def out_enable(self, mask, note=""):
+        self.write(OUT_ENABLE, mask, note or f"OUT_ENABLE = {mask}")
+        self.out_timeline.append((self.cursor, mask))
+
+    def counter(self, link, name, note=""):
+        self.read(link_register(link, name), Lazy(lambda: self.rx_b[link].counters[name]), 0xFFFF,
+                  note or f"link {link} {name}")
+
+    def counters(self, link, names=COUNTERS):
+        for name in names:
+            self.counter(link, name)
+
+    def context_state(self, link, ctx, frame_mask=0xFFFFFFFF, error_mask=0xFFFFFFFF):
+        def frame():
+            context = self.rx_b[link].contexts[ctx]
+            return context.frame | context.lines << 16
+
+        def errors():
+            context = self.rx_b[link].contexts[ctx]
+            return context.crc_errors | context.wc_errors << 16
+
+        if frame_mask:
+            self.read(link_register(link, "CTX_FRAME", ctx), Lazy(frame), frame_mask, f"link {link} CTX_FRAME[{ctx}]")
+        if error_mask:
+            self.read(link_register(link, "CTX_ERRORS", ctx), Lazy(errors), error_mask,
+                      f"link {link} CTX_ERRORS[{ctx}]")
+
+    def drain(self, timeout_us=400, settle_ns=20000):
+        self.op("WAIT_DRAIN", 0, timeout_us, settle_ns, note="every expected packet delivered")
+        self.cursor += settle_ns // 20
+
+    def end(self):
+        self.op("END", note="final checks")
+
+    # windows where the model cannot say whether a packet survives
+
+    def window(self, links, start, end, kind):
+        self.windows.append((set(links), start, end, kind))
+        for link in links:
+            if kind in ("link", "chip", "lock"):
+                self.extra_events[link].append((start, "blind", end))
+            if kind in ("link", "chip"):
+                self.extra_events[link].append((start, "clear", None))
+            if kind == "chip":
+                self.extra_events[link].append((start, "unbind_all", None))
+
+    # streams
+
+    def line(self, link, vc, wc=LINE_WC, crc_error=False, gap=8, note="line", header=None):
+        self.line_tags[link] += 1
+        tag = [link, vc, self.line_tags[link] >> 8, self.line_tags[link] >> 4, self.line_tags[link]]
+        payload = avoid_sync_in_crc(pixel_payload(wc, tag, phase=self.line_tags[link] & 1))
+        crc = crc16(payload)
+        if crc_error:
+            crc ^= 0x0101
+            assert crc & 0xFF != SYNC and crc >> 8 != SYNC
+        return self.tx[link].packet(vc, RAW10, wc, payload, crc=crc, gap=gap, header=header, note=note)
+
+    def short(self, link, vc, dt, field, gap=8, header=None, note="short"):
+        assert field & 0xFF != SYNC and field >> 8 != SYNC
+        return self.tx[link].packet(vc, dt, field, gap=gap, header=header, note=note)
+
+    def idle_until(self, link, record):
+        tx = self.tx[link]
+        while self.record_estimate(link, len(tx.data)) < record:
+            tx.idle(8)
+
+    def record_estimate(self, link, index):
+        tx = self.tx[link]
+        line = index // 8 * 9 + index % 8
+        return line + sum(count for position, count in tx.gaps.items() if position <= line)
+
+    def render(self):
+        for tx in self.tx:
+            tx.render()
+        self.rendered = True
+
+    # model
+
+    def blocked_spans(self, output):
+        spans = []
+        start = None
+        for time, mask in self.out_timeline:
+            if not mask >> output & 1 and start is None:
+                start = time
+            elif mask >> output & 1 and start is not None:
+                spans.append((start, time))
+                start = None
+        if start is not None:
+            spans.append((start, 1 << 30))
+        return spans
+
+    def run_model(self):
+        assert self.rendered
+        self.rx_a = []
+        self.rx_b = []
+        for link, tx in enumerate(self.tx):
+            binds = [(time, "bind", (ctx, value)) for time, ctx, value in self.binds[link]]
+            rx_a = LinkRx(link, self.contexts)
+            rx_a.run(tx.records, binds, tx.state)
+            rx_b = LinkRx(link, self.contexts)
+            rx_b.run(tx.records, binds + self.extra_events[link], tx.state)
+            self.rx_a.append(rx_a)
+            self.rx_b.append(rx_b)
+            self.check_binds(link, tx)
+            self.check_syncs(link, tx, rx_a)
+
+    def check_binds(self, link, tx):
+        """No header of a channel whose binding changes may arrive while the change is in flight."""
+        for bind_link, start, end, channels in self.bind_checks:
+            if bind_link != link:
+                continue
+            for packet in tx.packets:
+                if packet.vc in channels and start <= packet.first_record <= end:
+                    raise AssertionError(f"{self.name}: link {link} header at {packet.first_record} inside a binding "
+                                         f"change {start}..{end}")
+
+    def check_syncs(self, link, tx, rx):
+        planted = sum(1 for packet in tx.packets) + getattr(tx, "fake_syncs", 0)
+        assert rx.syncs_seen <= planted, f"{self.name}: link {link} parser found stray sync bytes"
+
+    def overlaps(self, packet, link):
+        last = packet.last_record if packet.last_record is not None else packet.first_record
+        flags = 0
+        for links, start, end, kind in self.windows:
+            if link in links and packet.first_record <= end and last >= start:
+                flags |= OPTIONAL
+                if kind == "dp":
+                    flags |= TRUNCATABLE
+        return flags
+
+    def expected(self):
+        """Per output, a list of (link, flags, seq, mark, bytes)."""
+        outputs = [[], []]
+        self.dropped = [0] * 4
+        self.discarded = [0] * 4
+        for link in range(4):
+            stored = self.rx_a[link].stored
+            # a held head stops every later packet of its link, whatever their output
+            used = {self.remaps[link][ctx][0] for _, ctx, _ in self.binds[link]}
+            spans = sorted({span for output in used for span in self.blocked_spans(output)})
+            self.dropped[link] = admit(stored, spans)
+            kept = [packet.dropped for packet in stored]
+            for capacity in (FIFO_WORDS + 1,):
+                for packet in stored:
+                    packet.dropped = False
+                admit(stored, spans, capacity)
+                for packet, before in zip(stored, kept):
+                    if packet.words <= FIFO_WORDS:
+                        assert packet.dropped == before, f"{self.name}: link {link} admission is one word from a bound"
+                    packet.dropped = before
+            marks = sorted(self.tx[link].marks)
+            for packet in stored:
+                if packet.dropped:
+                    continue
+                head = packet.first_record if packet.last_record is None else packet.last_record
+                head += packet.words + 30
+                for start, end in spans:
+                    if start <= head < end:
+                        head = end
+                enabled = self.enabled_at(link, packet.ctx, head)
+                if self.enable_changes_near(link, packet.ctx, head):
+                    raise AssertionError(f"{self.name}: link {link} context {packet.ctx} enable changes near a head")
+                if not enabled:
+                    packet.discarded = True
+                    self.discarded[link] += 1
+                    continue
+                output, vc = self.remaps[link][packet.ctx]
+                flags = self.overlaps(packet, link) | (LINE if packet.long else 0)
+                mark = 0
+                source = self.source_packet(link, packet)
+                if source is not None and source.last_index in self.tx[link].marks:
+                    mark = marks.index(source.last_index) + 1
+                seq = getattr(source, "seq", 0) if source is not None else 0
+                outputs[output].append((link, flags, seq, mark, output_packet(packet, vc), packet))
+        return outputs
+
+    def source_packet(self, link, stored):
+        for packet in self.tx[link].packets:
+            if packet.first_record == stored.first_record:
+                return packet
+        return None
+
+    def enabled_at(self, link, ctx, record):
+        value = 0
+        for time, bound_ctx, bind in self.binds[link]:
+            if bound_ctx == ctx and time <= record:
+                value = bind
+        return value & 1
+
+    def enable_changes_near(self, link, ctx, record):
+        previous = 0
+        for time, bound_ctx, bind in sorted(self.binds[link]):
+            if bound_ctx != ctx:
+                continue
+            if (bind ^ previous) & 1 and time - 700 <= record <= time + 300:
+                return True
+            previous = bind
+        return False
+
+
+def resolve(value):
+    return value.function() if isinstance(value, Lazy) else value
+
+
+def write_files(scenario, root):
+    folder = root / scenario.name
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// generated by model/make_vectors.py for the {scenario.name} run; do not edit"
+    for link, tx in enumerate(scenario.tx):
+        lines = [header + f", link {link}: mark, error, valid, byte per link cycle"]
+        lines += [f"{value | valid << 8 | error << 9 | mark << 10:03x}" for value, valid, error, mark in tx.records]
+        lines.append("800")
+        (folder / f"link{link}.hex").write_text("\n".join(lines) + "\n")
+    outputs = scenario.expected()
+    for output, entries in enumerate(outputs):
+        lines = [header + f", output {output}: expected packets"]
+        for link, flags, seq, mark, data, _packet in entries:
+            lines.append(f"a{link:x}{flags:02x}{len(data):04x}")
+            lines.append(f"{seq:04x}{mark:04x}")
+            for index in range(0, len(data), 4):
+                chunk = data[index:index + 4]
+                word = sum(value << (8 * position) for position, value in enumerate(chunk))
+                lines.append(f"{word:08x}")
+        lines.append("e0000000")
+        (folder / f"out{output}.hex").write_text("\n".join(lines) + "\n")
+    lines = [header + ": op, a, b, c, d"]
+    for op, a, b, c, d, note in scenario.ops:
+        if op == OP["WAIT_POS"]:
+            assert b <= len(scenario.tx[a].records), f"{scenario.name}: link {a} never reaches record {b}"
+        a, b, c, d = (resolve(value) for value in (a, b, c, d))
+        lines.append(f"{op:02x}{a & 0xFFFFFF:06x}{b & 0xFFFFFFFF:08x}{c & 0xFFFFFFFF:08x}{d & 0xFFFFFFFF:08x}"
+                     f" // {note}")
+    (folder / "script.hex").write_text("\n".join(lines) + "\n")
+    return outputs
+
+
+# helpers shared by the scenarios
+
+def standard_routes(scenario, links=range(4)):
+    """Link N context 0 on VC N, to output N // 2 with new VC N."""
+    for link in links:
+        scenario.bind(link, 0, link)
+        if link:
+            scenario.remap(link, 0, link // 2, link)
+
+
+def frame_of_lines(scenario, link, vc, frame, lines):
+    scenario.short(link, vc, FRAME_START, frame, note="frame start")
+    for _ in range(lines):
+        scenario.line(link, vc)
+    scenario.short(link, vc, FRAME_END, frame, note="frame end")
+
+
+def line_end_records(scenario, link):
+    return [packet.last_record for packet in scenario.tx[link].packets if packet.long]
+
+
+# scenarios
+
+def full_load():
+    sc = Scenario("full_load", 1)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+    for link in range(4):
+        sc.idle_until(link, begin + 41 * link)
+        frame_of_lines(sc, link, link, 1, 4)
+        sc.tx[link].idle(64)
+    sc.render()
+    sc.drain()
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.context_state(link, 0, error_mask=0)
+        sc.counter(link, "PKT_OVERFLOW")
+    sc.op("FIGURES", note="throughput figures")
+    sc.end()
+    return sc
+
+
+def partial_load():
+    sc = Scenario("partial_load", 2)
+    sc.start()
+    standard_routes(sc, links=(0, 1))
+    begin = max(sc.cursor + 300, 3000)
+    for link in (0, 1):
+        sc.idle_until(link, begin + 53 * link)
+        frame_of_lines(sc, link, link, 7, 4)
+    for link in range(4):
+        sc.idle_until(link, sc.record_estimate(0, len(sc.tx[0].data)) + 200)
+    sc.render()
+    sc.wait_ns(5000, "outputs settle after reset")
+    sc.op("EDGE_MARK", note="outM_clk edge counts from here")
+    sc.drain()
+    sc.op("CHECK_NO_EDGES", 2, note="output 1 clock stopped")
+    # the parser state of a link that never saw a header is left open, so only lock is read there
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3 if link < 2 else 1, f"link {link} locked")
+    for link in (0, 1):
+        sc.context_state(link, 0, error_mask=0)
+    sc.end()
+    return sc
+
+
+def idle():
+    sc = Scenario("idle", 3)
+    sc.start()
+    for link, tx in enumerate(sc.tx):
+        sc.idle_until(link, LOCK_RECORDS + 200)
+        first = len(tx.data) // 8 + 4
+        # single errors in data and check bits
+        for number, bit in enumerate((5 + link, 40 + link, 64 + link, 70 - link)):
+            tx.flip(first + 9 * number, bit)
+        # double errors
+        tx.flip(first + 45, 66)
+        tx.flip(first + 45, 69)
+        tx.flip(first + 54, 3 + link)
+        tx.flip(first + 54, 71)
+        # bytes flagged in error, one on the check byte
+        tx.flag(first + 63, 2)
+        tx.flag(first + 72, 8)
+        tx.flag(first + 81, 5)
+        tx.flag(first + 81, 6)
+        # invalid bytes between blocks
+        tx.gap_before_line((first + 90) * 9 + 4, 3)
+        tx.idle(8 * 160)
+    sc.render()
+    sc.wait_ns(5000, "outputs settle after reset")
+    sc.op("EDGE_MARK", note="outM_clk edge counts from here")
+    end = max(len(tx.records) for tx in sc.tx)
+    sc.wait_pos(0, end - 10)
+    sc.wait_ns(2000)
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 1, f"link {link} still locked")
+        sc.counters(link, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "LOCK_LOSSES"))
+    sc.op("CHECK_NO_EDGES", 3, note="both output clocks stopped")
+    sc.end()
+    return sc
+
+
+def remap():
+    sc = Scenario("remap", 4)
+    sc.start()
+    # latency, uncontended: link 0 channel 13 to output 1 as channel 6
+    sc.bind(0, 0, 13)
+    sc.remap(0, 0, 1, 6)
+    begin = max(sc.cursor + 300, 3000)
+    sc.idle_until(0, begin)
+    frame = sc.short(0, 13, FRAME_START, 3, note="frame start, latency")
+    sc.tx[0].mark_last_byte(frame)
+    sc.tx[0].idle(200)
+    line = sc.line(0, 13)
+    sc.tx[0].mark_last_byte(line)
+    sc.tx[0].idle(16)
+    latency_end = sc.record_estimate(0, len(sc.tx[0].data))
+
+    # channels above 3 on both outputs
+    routes = {
+        0: [(4, 8, 0, 15)],
+        1: [(0, 9, 0, 14), (3, 4, 1, 7)],
+        2: [(5, 15, 1, 8), (1, 6, 0, 11)],
+        3: [(7, 12, 0, 5), (2, 10, 1, 13)],
+    }
+    for link, entries in routes.items():
+        for ctx, vc, output, new_vc in entries:
+            sc.bind(link, ctx, vc)
+            sc.remap(link, ctx, output, new_vc)
+    phase_b = max(sc.cursor + 300, latency_end + 300)
+    # the scheduling case: channel 11 of every link to output 0
+    order_vcs = {0: 1, 1: 2, 2: 3, 3: 9}
+    for link, new_vc in order_vcs.items():
+        sc.bind(link, 6, 11)
+        sc.remap(link, 6, 0, new_vc)
+    config_end = sc.cursor
+    for link, entries in routes.items():
+        sc.idle_until(link, phase_b + 29 * link)
+        for ctx, vc, output, new_vc in entries:
+            sc.short(link, vc, FRAME_START, 0x40 + vc)
+        for _ in range(2):
+            for ctx, vc, output, new_vc in entries:
+                sc.line(link, vc, 320)
+        for ctx, vc, output, new_vc in entries:
+            sc.short(link, vc, FRAME_END, 0x40 + vc)
+    phase_b_end = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4))
+
+    # output 0 held while every link queues lines, then released
+    hold = max(phase_b_end + 1500, config_end + 200)
+    phase_c = hold + SPI_RECORDS + 400
+    counts = {0: 2, 1: 2, 2: 3, 3: 2}
+    for link in range(4):
+        sc.idle_until(link, phase_c + 37 * link)
+        for _ in range(counts[link]):
+            sc.line(link, 11, note="scheduling case")
+        sc.tx[link].idle(64)
+    release = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 600
+    sc.idle_until(2, release + 100)
+    order = schedule_order({link: [401] * counts[link] for link in range(4)})
+    assert order == [2, 3, 0, 1, 2, 3, 0, 1, 2], order
+    queues = {link: [p for p in sc.tx[link].packets if p.note == "scheduling case"] for link in range(4)}
+    for seq, link in enumerate(order, 1):
+        queues[link].pop(0).seq = seq
+    sc.render()
+
+    sc.wait_pos(0, latency_end + 100)
+    sc.wait_pos(0, hold)
+    sc.out_enable(2, "output 0 takes no new packet")
+    sc.wait_pos(2, release)
+    sc.out_enable(3, "output 0 released: fullest first, then round-robin")
+    sc.drain()
+    sc.op("CHECK_LATENCY", 0, 1, 25, 16, note="frame start: 25 link cycles and 16 core cycles")
+    sc.op("CHECK_LATENCY", 0, 2, 25 + LINE_WC // 4, 16, note="line: 425 link cycles and 16 core cycles")
+    for link in range(4):
+        sc.counter(link, "PKT_UNBOUND")
+    sc.end()
+    return sc
+
+
+def link_errors():
+    sc = Scenario("link_errors", 5)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+
+    # link 0: line bit errors, flagged bytes and CRC errors
+    tx = sc.tx[0]
+    sc.idle_until(0, begin)
+    sc.short(0, 0, FRAME_START, 0x21)
+    line = sc.line(0, 0, note="single errors at every offset")
+    first = (line.sync_index + 5) // 8 + 1
+    for bit in range(72):
+        tx.flip(first + 2 * bit, bit)
+    tx.gap_before_line(tx.line_of(len(tx.data)) + 21, 4)
+    line = sc.line(0, 0, gap=40, note="double error in the payload")
+    middle = (line.sync_index + 800) // 8
+    tx.flip(middle, 3)
+    tx.flip(middle, 17)
+    line = sc.line(0, 0, note="flagged byte in the payload")
+    tx.flag((line.sync_index + 900) // 8, 4)
+    sc.line(0, 0, crc_error=True, note="crc error")
+    sc.short(0, 0, FRAME_END, 0x21)
+    tx.idle(64)
+    start = len(tx.data) // 8 + 2
+    for pair in range(36):
+        tx.flip(start + 8 * pair, pair)
+        tx.flip(start + 8 * pair, pair + 36)
+    for number, bit in enumerate((9, 33, 68)):
+        tx.flip(start + 8 * 36 + 4 + 8 * number, bit)
+    tx.flag(start + 8 * 40, 8)
+    tx.flag(start + 8 * 41, 0)
+    tx.flag(start + 8 * 41, 7)
+    tx.idle(8 * (8 * 43 + 8))
+
+    # link 1: header ECC
+    tx = sc.tx[1]
+    sc.idle_until(1, begin + 31)
+    sc.short(1, 1, FRAME_START, 0x22)
+    flips = [("data", bit) for bit in range(26)] + [("ecc", bit) for bit in range(6)]
+    for number, (kind, bit) in enumerate(flips):
+        dt = 0x08 + number % 8
+        field = 0x1100 + 7 * number
+        raw = bytearray(header_bytes(1, dt, field))
+        if kind == "ecc":
+            raw[3] ^= 1 << bit
+        elif bit < 24:
+            raw[bit // 8] ^= 1 << (bit % 8)
+        else:
+            raw[3] ^= 1 << (bit - 18)
+        assert decode_header(raw)[3] == "corrected"
+        sc.short(1, 1, dt, field, header=bytes(raw), note=f"header {kind} bit {bit}")
+        if number % 11 == 5:
+            tx.idle(32)
+            tx.gap_before_line(tx.line_of(len(tx.data)) - 17, 2)
+    for kind, bit in (("data", 8), ("data", 19), ("ecc", 5)):
+        raw = bytearray(header_bytes(1, RAW10, LINE_WC))
+        if kind == "ecc":
+            raw[3] ^= 1 << bit
+        else:
+            raw[bit // 8] ^= 1 << (bit % 8)
+        sc.line(1, 1, header=bytes(raw), note=f"line header {kind} bit {bit}")
+    raw = bytearray(header_bytes(1, 0x0A, 0x3344))
+    raw[0] ^= 0x05
+    assert decode_header(raw)[3] == "rejected"
+    sc.short(1, 1, 0x0A, 0x3344, header=bytes(raw), note="header with two errors")
+    sc.line(1, 1, gap=12, note="first line after a rejected header")
+    sc.short(1, 1, FRAME_END, 0x22)
+    tx.idle(64)
+
+    # link 2: lost header block with false headers in its payload, then a cut line
+    tx = sc.tx[2]
+    sc.idle_until(2, begin + 67)
+    sc.short(2, 2, FRAME_START, 0x23)
+    sc.line(2, 2)
+    tx.idle(8)
+    while len(tx.data) % 8 != 1:
+        tx.data.append(0)
+    payload = bytearray(pixel_payload(LINE_WC, [2, 2, 15, 15, 15]))
+    fakes = [
+        (100, b"", header_bytes(2, RAW10, LINE_WC)),
+        (400, bytes(8), bytes(_flip(header_bytes(2, RAW10, LINE_WC), 1, 2))),
+        (700, bytes(8), header_bytes(2, RAW10, 800)),
+        (1000, bytes(8), bytes(_flip(_flip(header_bytes(2, 0x0A, 0x1111), 0, 0), 0, 1))),
+    ]
+    for offset, zeros, fake in fakes:
+        chunk = zeros + bytes([SYNC]) + fake
+        payload[offset:offset + len(chunk)] = chunk
+    payload = avoid_sync_in_crc(payload)
+    lost = tx.packet(2, RAW10, LINE_WC, payload, gap=0, note="header block uncorrectable")
+    assert lost.sync_index % 8 == 1
+    tx.flip(lost.sync_index // 8, 65)
+    tx.flip(lost.sync_index // 8, 70)
+    tx.fake_syncs = 3
+    sc.line(2, 2, gap=16, note="first line after the lost one")
+    cut_payload = avoid_sync_in_crc(pixel_payload(LINE_WC, [2, 2, 14, 14, 14]))
+    tx.cut_packet(2, RAW10, LINE_WC, cut_payload, 400, note="cut after 400 bytes")
+    tx.idle(600)
+    sc.line(2, 2, note="first line after the cut")
+    sc.line(2, 2)
+    sc.short(2, 2, FRAME_END, 0x23)
+    tx.idle(64)
+
+    # link 3: lock lost on flagged blocks and found again
+    tx = sc.tx[3]
+    sc.idle_until(3, begin + 101)
+    sc.short(3, 3, FRAME_START, 0x24)
+    sc.line(3, 3)
+    tx.idle(200)
+    burst = len(tx.data) // 8 + 1
+    for block in range(burst, burst + 31):
+        tx.flag(block, (block * 5) % 9)
+    tx.idle(8 * 31 + 8)
+    burst_start = burst * 9
+    tx.idle(LOCK_RECORDS * 8 // 9 + 200)
+    relocked = sc.record_estimate(3, len(tx.data))
+    sc.window([3], burst_start, relocked, "lock")
+    sc.line(3, 3, note="first line after relock")
+    sc.line(3, 3)
+    sc.short(3, 3, FRAME_END, 0x24)
+    tx.idle(64)
+
+    sc.render()
+    sc.drain()
+    sc.counters(0, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "HDR_CORRECTED", "HDR_UNCORRECTABLE",
+                    "LOCK_LOSSES"))
+    sc.context_state(0, 0)
+    sc.counters(1, ("BLOCKS_UNCORRECTABLE", "HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND"))
+    sc.context_state(1, 0)
+    sc.counter(2, "BLOCKS_UNCORRECTABLE")
+    sc.read_range(link_register(2, "HDR_UNCORRECTABLE"), Lazy(lambda: sc.rx_a[2].counters["HDR_UNCORRECTABLE"]),
+                  Lazy(lambda: sc.rx_a[2].counters["HDR_UNCORRECTABLE"] + sc.rx_a[2].lost_headers),
+                  "link 2 HDR_UNCORRECTABLE, the lost header may count")
+    sc.counters(2, ("HDR_CORRECTED", "PKT_UNBOUND"))
+    sc.context_state(2, 0, error_mask=0xFFFF0000)
+    sc.read(link_register(2, "LINK_STATUS"), 1, 3, "link 2 locked and in sync")
+    sc.read(link_register(3, "LOCK_LOSSES"), 1, 0xFFFF, "link 3 LOCK_LOSSES")
+    sc.read_range(link_register(3, "BLOCKS_UNCORRECTABLE"), 16, 31, "link 3 BLOCKS_UNCORRECTABLE")
+    sc.read_range(link_register(3, "BYTE_ERRORS"), 16, 31, "link 3 BYTE_ERRORS")
+    sc.read(link_register(3, "LINK_STATUS"), 1, 3, "link 3 locked again")
+    sc.context_state(3, 0)
+    sc.end()
+    return sc
+
+
+def _flip(raw, byte, bit):
+    raw = bytearray(raw)
+    raw[byte] ^= 1 << bit
+    return raw
+
+
+def overflow():
+    sc = Scenario("overflow", 6)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+    for link in range(4):
+        sc.idle_until(link, begin + 43 * link)
+        sc.short(link, link, FRAME_START, 5)
+        sc.line(link, link)
+        sc.tx[link].idle(64)
+    warm = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4))
+    hold = warm + 1200
+    fill = hold + SPI_RECORDS + 300
+    mixes = {
+        0: ["L", "S", "L", 100, "S", "L", "L", "S", "L", "S", 100, "S", 44, 100, "L", 60],
+        1: ["S", "L", "L", "S", 200, "L", "L", "S", 20, "L", "S", "S", "L", 8, 400],
+    }
+    for link, mix in mixes.items():
+        sc.idle_until(link, fill + 57 * link)
+        for item in mix:
+            if item == "L":
+                sc.line(link, link, note="held line")
+            elif item == "S":
+                sc.short(link, link, 0x0C, 0x0D00 + len(sc.tx[link].packets), note="held short packet")
+            else:
+                sc.line(link, link, item, note=f"held line of {item} bytes")
+        sc.tx[link].idle(64)
+    for link in (2, 3):
+        sc.idle_until(link, fill + 57 * link)
+        if link == 2:
+            big = avoid_sync_in_crc(pixel_payload(8190, [2, 2, 13, 13, 13]))
+            sc.tx[2].packet(2, RAW10, 8190, big, note="needs 2049 words")
+        sc.line(link, link)
+        sc.line(link, link)
+        sc.tx[link].idle(64)
+    release = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in (0, 1)) + 600
+    after = release + SPI_RECORDS + 3000
+    for link in range(4):
+        sc.idle_until(link, after + 31 * link)
+        sc.line(link, link, note="after release")
+        sc.short(link, link, FRAME_END, 5)
+        sc.tx[link].idle(64)
+    sc.render()
+    sc.wait_pos(0, hold)
+    sc.out_enable(2, "output 0 takes no new packet")
+    sc.wait_pos(0, release)
+    sc.out_enable(3, "output 0 released")
+    sc.drain()
+    for link in range(4):
+        sc.read(link_register(link, "PKT_OVERFLOW"), Lazy(lambda link=link: sc.dropped[link]), 0xFFFF,
+                f"link {link} PKT_OVERFLOW")
+    for link in range(4):
+        sc.context_state(link, 0, error_mask=0)
+    sc.end()
+    return sc
+
+
+def contexts():
+    sc = Scenario("contexts", 7)
+    sc.start()
+    binds = {0: 3, 1: 5, 2: 7, 3: 0, 4: 9, 5: 12, 6: 7, 7: 15}
+    for ctx, vc in binds.items():
+        sc.bind(0, ctx, vc)
+    for ctx in range(8):
+        sc.remap(0, ctx, ctx % 2, 15 - ctx)
+    sc.bind(1, 0, 2)
+    sc.remap(1, 0, 1, 4)
+    sc.bind(1, 7, 11)
+    sc.remap(1, 7, 0, 10)
+    begin = sc.cursor + 300
+    wc = 160
+    active = [3, 5, 7, 0, 9, 12, 15]
+    unbound = [1, 14, 10]
+
+    # round one: frames on every channel, some with CRC and word count errors
+    sc.idle_until(0, begin)
+    for number, vc in enumerate(active + unbound):
+        sc.short(0, vc, FRAME_START, 0x30 + number)
+    for round_number in range(3):
+        for vc in active + unbound[:2]:
+            crc_error = (vc, round_number) in ((3, 1), (3, 2), (0, 0))
+            length = 120 if (vc, round_number) in ((12, 2), (12, 1), (7, 2)) else wc
+            sc.line(0, vc, length, crc_error=crc_error)
+    for vc in active:
+        sc.short(0, vc, FRAME_END, 0x99)
+    sc.tx[0].idle(64)
+    disable_at = sc.record_estimate(0, len(sc.tx[0].data)) + 1200
+    # round two: channel 5 disabled in mid-traffic while the others keep flowing
+    sc.idle_until(0, disable_at - 900)
+    for vc in (3, 7, 0):
+        sc.line(0, vc, wc)
+    gap_end = disable_at + SPI_RECORDS + 700
+    for vc in (12, 15, 3):
+        sc.idle_until(0, sc.record_estimate(0, len(sc.tx[0].data)) + 200)
+        sc.line(0, vc, wc)
+    sc.idle_until(0, gap_end)
+    for vc in (5, 3, 5, 9, 7):
+        sc.line(0, vc, wc)
+    sc.tx[0].idle(64)
+    # round three: output 0 held, channel 9 disabled while its lines wait at the head
+    hold = sc.record_estimate(0, len(sc.tx[0].data)) + 600
+    sc.idle_until(0, hold + SPI_RECORDS + 200)
+    for vc in (9, 3, 12, 9, 0):
+        sc.line(0, vc, wc, note="while output 0 is held")
+    sc.tx[0].idle(64)
+    disable9 = sc.record_estimate(0, len(sc.tx[0].data)) + 300
+    release = disable9 + SPI_RECORDS + 500
+    sc.idle_until(0, release + SPI_RECORDS + 900)
+    # round four: a new frame on channel 7, channel 9 now unbound
+    sc.short(0, 7, FRAME_START, 0x77)
+    for vc in (7, 9, 7, 3, 1):
+        sc.line(0, vc, wc)
+    sc.short(0, 7, FRAME_END, 0x77)
+    # word counts that leave the last FIFO word partly filled
+    for length in (0, 1, 2, 3, 161, 162, 163):
+        sc.line(0, 15, length)
+    sc.tx[0].idle(64)
+
+    # link 1: two contexts flowing throughout
+    sc.idle_until(1, begin + 71)
+    sc.short(1, 2, FRAME_START, 0x51)
+    sc.short(1, 11, FRAME_START, 0x52)
+    end0 = sc.record_estimate(0, len(sc.tx[0].data))
+    while sc.record_estimate(1, len(sc.tx[1].data)) < end0 - 800:
+        sc.line(1, 2, wc)
+        sc.line(1, 11, wc)
+        sc.tx[1].idle(300)
+    sc.short(1, 2, FRAME_END, 0x51)
+    sc.short(1, 11, FRAME_END, 0x52)
+    sc.render()
+
+    sc.wait_pos(0, disable_at)
+    sc.bind(0, 1, 5, enable=False, note="context 1 disabled in mid-traffic")
+    sc.wait_pos(0, hold)
+    sc.out_enable(2, "output 0 takes no new packet")
+    sc.wait_pos(0, disable9)
+    sc.bind(0, 4, 9, enable=False, note="context 4 disabled while its lines wait")
+    sc.wait_pos(0, release)
+    sc.out_enable(3, "output 0 released")
+    sc.drain()
+    sc.counters(0, ("HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
+    sc.read(PKT_DISCARDED, Lazy(lambda: sc.discarded[0]), 0xFFFF, "PKT_DISCARDED_0")
+    sc.read(PKT_DISCARDED + 1, 0, 0xFFFF, "PKT_DISCARDED_1")
+    for ctx in range(8):
+        sc.context_state(0, ctx)
+    sc.context_state(1, 0)
+    sc.context_state(1, 7)
+    sc.counter(1, "PKT_UNBOUND")
+    sc.end()
+    return sc
+
+
+def resets():
+    sc = Scenario("resets", 8)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+    total = 21
+    for link in range(4):
+        sc.idle_until(link, begin + 47 * link)
+        frame_of_lines(sc, link, link, 9, total)
+        sc.tx[link].idle(64)
+    sc.render()
+    ends = [line_end_records(sc, link) for link in range(4)]
+
+    # spi_cs_n raised inside frames
+    sc.wait_pos(0, ends[0][0] + 600)
+    sc.write(RESET_CONTROL, 0x10F, "frame cut after 40 clocks", clocks=40)
+    sc.write(OUT_ENABLE, 0, "frame cut after 63 clocks", clocks=63)
+    sc.write(OUT_ENABLE, 0, "unknown command", command=0x06)
+    sc.read(RESET_CONTROL, 0, note="RESET_CONTROL unchanged")
+    sc.read(OUT_ENABLE, 3, note="OUT_ENABLE unchanged")
+
+    # each link reset alone, while its line is being sent
+    line = 2
+    for link in range(4):
+        while ends[link][line] < sc.cursor + 200:
+            line += 1
+        sc.wait_pos(link, ends[link][line], f"link {link} finishes line {line}")
+        start = ends[link][line] + 1
+        sc.op("WAIT_OUT_HDR", link // 2, link, note=f"line {line} of link {link} is being sent")
+        sc.cursor += 500
+        sc.write(RESET_CONTROL, 1 << link, f"link {link} reset")
+        sc.wait_ns(12000)
+        sc.read(RESET_STATUS, 1 << link, 0x10F, f"link {link} held, FIFO empty")
+        if link in (0, 3):
+            sc.read(link_register(link, "CTX_BIND"), link << 4 | 1, note="binding kept")
+            sc.remap(link, 0, link // 2, link)
+            sc.read(link_register(link, "REMAP"), link << 4 | link // 2, note="remap readable in reset")
+            sc.read(link_register(link, "LINK_STATUS"), 0, 1, "receiver held")
+        sc.write(RESET_CONTROL, 0, f"link {link} reset released")
+        release = sc.cursor + 100
+        sc.read(RESET_STATUS, 0, 0x10F, "released")
+        sc.window([link], start, release + LOCK_RECORDS + 300, "link")
+        line += 1
+
+    # datapath reset while a packet is being sent
+    while ends[2][line] < sc.cursor + 200:
+        line += 1
+    sc.wait_pos(2, ends[2][line])
+    sc.op("WAIT_OUT_HDR", 1, 2, note="a line of link 2 is being sent")
+    sc.cursor += 500
+    start = sc.cursor - 1400
+    sc.write(RESET_CONTROL, 0x100, "datapath reset")
+    sc.wait_ns(3000)
+    sc.op("CHECK_QUIET", 1, note="output 1 packet cut, valid low")
+    # every link write side is held and empty as well, so bits 3:0 may read as set
+    sc.read(RESET_STATUS, 0x100, 0x100, "datapath held, FIFOs empty")
+    sc.write(RESET_CONTROL, 0, "datapath reset released")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+    sc.window(range(4), start, sc.cursor + 200, "dp")
+
+    # chip reset in mid-line, then a frame in the first spi_sclk cycle
+    line += 1
+    while ends[0][line] < sc.cursor + 900:
+        line += 1
+    middle = ends[0][line] - 900
+    sc.wait_pos(0, middle, "link 0 in mid-line")
+    start = sc.cursor - 1400
+    sc.op("CHIP_RESET", link_register(0, "CTX_BIND"), 1000, 0x01, note="chip reset, then bind in the first cycle")
+    sc.cursor += SPI_RECORDS + 60
+    sc.binds[0].append((sc.cursor, 0, 0x01))
+    sc.read(link_register(0, "CTX_BIND"), 0x01, note="first frame after reset took effect")
+    for link in range(1, 4):
+        sc.bind(link, 0, link)
+        sc.remap(link, 0, link // 2, link)
+    sc.window(range(4), start, sc.cursor + LOCK_RECORDS + 400, "chip")
+    assert sc.cursor + LOCK_RECORDS + 400 < ends[0][-3], "no lines left after the chip reset"
+
+    sc.drain(timeout_us=600)
+    for link in range(4):
+        sc.counters(link, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "HDR_UNCORRECTABLE", "PKT_OVERFLOW",
+                           "LOCK_LOSSES"))
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+    for link in range(4):
+        sc.read(PKT_DISCARDED + link, 0, 0xFFFF, f"PKT_DISCARDED_{link}")
+    sc.end()
+    return sc
+
+
+def spi():
+    sc = Scenario("spi", 9)
+    for link in range(4):
+        sc.tx[link].idle(64)
+    sc.render()
+    sc.read(CHIP_ID, 0x414E4401, note="CHIP_ID")
+    for address, value in ((RESET_CONTROL, 0), (RESET_STATUS, 0), (OUT_ENABLE, 3), (BIST_STATUS, 0), (BIST_FAIL, 0)):
+        sc.read(address, value, note=f"0x{address:04x} after reset")
+    for link in range(4):
+        sc.read(PKT_DISCARDED + link, 0, note=f"PKT_DISCARDED_{link} after reset")
+
+    # every writable register, distinct contents, reserved bits written as ones
+    sc.write(OUT_ENABLE, 0xFFFFFFFE, "OUT_ENABLE, reserved bits set")
+    sc.read(OUT_ENABLE, 0x2, note="OUT_ENABLE")
+    sc.write(OUT_ENABLE, 0xFFFFFFFD)
+    sc.read(OUT_ENABLE, 0x1, note="OUT_ENABLE")
+    sc.write(RESET_CONTROL, 0xFFFFFFFF, "every soft reset")
+    sc.read(RESET_CONTROL, 0x10F, note="RESET_CONTROL")
+    sc.poll(RESET_STATUS, 0x10F, 0xFFFFFFFF, 20, "every part held")
+    sc.write(RESET_CONTROL, 0x0A5)
+    sc.read(RESET_CONTROL, 0x005, note="RESET_CONTROL")
+    sc.write(RESET_CONTROL, 0)
+    sc.poll(RESET_STATUS, 0, 0xFFFFFFFF, 20, "released")
+    values = {}
+    for link in range(4):
+        for ctx in range(8):
+            bind = ((ctx + 5 * link) % 16) << 4 | (ctx + link) % 2
+            remap = ((15 - ctx - 3 * link) % 16) << 4 | (ctx // 2 + link) % 2
+            values[link_register(link, "CTX_BIND", ctx)] = bind
+            values[link_register(link, "REMAP", ctx)] = remap
+    for address, value in values.items():
+        sc.write(address, value | 0xFFFFFF0E)
+    for address, value in values.items():
+        sc.read(address, value, note=f"0x{address:04x} read back")
+
+    # unlisted and read-only addresses
+    for address in (0x0007, 0x000F, 0x0014, 0x00FF, 0x0109, 0x010F, 0x0118, 0x0128, 0x0150, 0x0500, 0x8000,
+                    0xFFFF):
+        sc.read(address, 0, note=f"unlisted 0x{address:04x}")
+    sc.write(0x0109, 0xFFFFFFFF, "write to an unlisted address")
+    sc.write(0x0007, 0xFFFFFFFF, "write to an unlisted address")
+    sc.write(CHIP_ID, 0, "write to CHIP_ID")
+    sc.read(0x0109, 0, note="unlisted still reads 0")
+    sc.read(CHIP_ID, 0x414E4401, note="CHIP_ID unchanged")
+    sc.read(OUT_ENABLE, 0x1, note="OUT_ENABLE unchanged")
+    sc.read(link_register(0, "CTX_BIND", 0), values[link_register(0, "CTX_BIND", 0)], note="CTX_BIND unchanged")
+
+    # frame endings
+    sc.write(OUT_ENABLE, 0x2, "cs raised at the falling edge after clock 64", cs_at_fall=True)
+    sc.read(OUT_ENABLE, 0x2, note="write took effect")
+    sc.write(link_register(2, "REMAP", 3), 0x51, "cs raised at the falling edge after clock 64", cs_at_fall=True)
+    sc.read(link_register(2, "REMAP", 3), 0x51, note="write took effect")
+    sc.write(OUT_ENABLE, 0x1, "frame cut after 63 clocks", clocks=63)
+    sc.read(OUT_ENABLE, 0x2, note="cut frame had no effect")
+    sc.write(OUT_ENABLE, 0x1, "frame cut after 33 clocks", clocks=33)
+    sc.write(OUT_ENABLE, 0x1, "unknown command 0x06", command=0x06)
+    sc.read(OUT_ENABLE, 0x2, note="no effect")
+    sc.write(OUT_ENABLE, 0x3, "full frame after cut ones")
+    sc.read(OUT_ENABLE, 0x3, note="write took effect")
+
+    # link register while link_clk is stopped
+    sc.op("LINK_CLOCK", 0, note="link_clk stopped")
+    sc.wait_ns(2000)
+    sc.read(link_register(1, "BLOCKS_CORRECTED"), 0xFFFFFFFF, note="link register without link_clk")
+    sc.op("LINK_CLOCK", 1, note="link_clk running")
+    sc.wait_ns(2000)
+    sc.read(link_register(1, "BLOCKS_CORRECTED"), 0, note="link register with link_clk")
+
+    # a frame in the first spi_sclk cycle after rst_n rises
+    sc.op("CHIP_RESET", OUT_ENABLE, 500, 0x1, note="chip reset, then write in the first cycle")
+    sc.read(OUT_ENABLE, 0x1, note="first frame after reset took effect")
+    sc.read(link_register(2, "REMAP", 3), 0, note="REMAP cleared by rst_n")
+    sc.end()
+    return sc
+
+
+def mbist():
+    sc = Scenario("mbist", 10)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+    for link in range(4):
+        sc.idle_until(link, begin + 39 * link)
+        frame_of_lines(sc, link, link, 2, 3)
+        sc.tx[link].idle(64)
+    first_end = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4))
+    pause = first_end + 1500
+    for link in range(4):
+        sc.idle_until(link, pause)
+    resume_data = [len(tx.data) for tx in sc.tx]
+    for link in range(4):
+        sc.tx[link].idle(LOCK_RECORDS * 8 // 9 + 100 + 30 * link)
+        frame_of_lines(sc, link, link, 3, 2)
+        sc.tx[link].idle(64)
+    sc.render()
+    pause_records = [sc.tx[link].record_of_data(resume_data[link]) for link in range(4)]
+    ends = line_end_records(sc, 0)
+
+    sc.wait_pos(0, ends[0] + 200)
+    sc.write(BIST_CONTROL, 1, "BIST start during traffic")
+    sc.read(BIST_STATUS, 0x4, 0x7, "start refused, not busy")
+    for link in range(4):
+        sc.op("PAUSE", 1 << link, pause_records[link], note=f"link {link} stops sending at {pause_records[link]}")
+    for link in range(4):
+        sc.wait_pos(link, pause_records[link])
+    sc.wait_ns(20000)
+    sc.write(RESET_CONTROL, 0x10F, "every soft reset")
+    sc.poll(RESET_STATUS, 0x10F, 0xFFFFFFFF, 50, "every part held")
+    sc.write(BIST_CONTROL, 1, "BIST start")
+    sc.read(BIST_STATUS, 0x1, 0x7, "busy, refusal cleared")
+    sc.poll(BIST_STATUS, 0x2, 0x3, 2500, "BIST done")
+    sc.read(BIST_STATUS, 0xFF02, 0xFF07, "every SRAM passed")
+    sc.read(BIST_FAIL, 0, note="no failure")
+    sc.read(RESET_CONTROL, 0x10F, note="soft resets still set")
+    sc.write(RESET_CONTROL, 0, "soft resets released")
+    sc.poll(RESET_STATUS, 0, 0xFFFFFFFF, 20, "released")
+    sc.op("RESUME", 0xF, note="links send again")
+    sc.drain(timeout_us=600)
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked again")
+        sc.read(link_register(link, "CTX_FRAME"), 3 | 2 << 16, note=f"link {link} frame after BIST")
+    sc.end()
+    return sc
+
+
+SCENARIOS = {
+    "full_load": full_load, "partial_load": partial_load, "idle": idle, "remap": remap,
+    "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
+    "mbist": mbist,
+}
+
+
+def summary(scenario, outputs):
+    packets = [len(entries) for entries in outputs]
+    records = max(len(tx.records) for tx in scenario.tx)
+    return f"{scenario.name}: {records} link cycles, packets {packets[0]}/{packets[1]}, {len(scenario.ops)} steps"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", help="runs to write; all by default")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    args = parser.parse_args()
+    for name in args.tests or SCENARIOS:
+        scenario = SCENARIOS[name]()
+        scenario.run_model()
+        outputs = write_files(scenario, args.out)
+        print(summary(scenario, outputs))
+
+
+if __name__ == "__main__":
+    main()
