@@ -297,8 +297,11 @@ The BIST ports of ``line_fifo`` are driven by flops in ``mbist``: ``bist_clk`` (
 ``bist_en`` (static while a pair is tested, to ``A_BIST_EN`` and ``B_BIST_EN`` of both macros), ``bist_write``,
 ``bist_read``, ``bist_addr[9:0]`` and ``bist_data`` (the background bit, written as 32 copies). Both macros of the pair
 take the same operation in the same cycle. ``bist_mismatch[1:0]`` comes from flops in the collar and is high in the
-second ``bist_clk`` cycle after a cycle with ``bist_read``, when macro k returned a word other than 32 copies of that
-cycle's ``bist_data``.
+third ``bist_clk`` cycle after a cycle with ``bist_read``, when macro k returned a word other than 32 copies of that
+cycle's ``bist_data``. The collar compares the word held in the read-side capture flops, not ``B_DOUT`` itself, so
+the macro's 7.6 ns access time is not followed by a 32-bit compare in the same cycle. ``B_BIST_CLK`` is tied to
+``B_CLK``, the read-side gated clock, because the macro's Liberty times ``B_DOUT`` only from ``B_CLK``, and
+``mbist`` opens that gate (``bist_read_clock[N]``) while the pair runs.
 
 Flush handshake, per link, all in the core domain except where named:
 

@@ -125,6 +125,7 @@ module andover_core #(
   logic                   bist_write;
   logic                   bist_read;
   logic [9:0]             bist_addr;
+  logic [3:0]             bist_read_clock;
   logic                   bist_data;
   logic [1:0]             bist_mismatch [4];
 
@@ -315,6 +316,7 @@ module andover_core #(
     .waiting        (waiting),
     .discard_count  (discard_count),
     .flush_req      (flush_req),
+    .bist_read_clock (bist_read_clock),
     .dp_clear       (datapath_reset),
     .wr_hold        (wr_hold),
     .flush_done     (flush_done)
@@ -397,6 +399,7 @@ module andover_core #(
     .flushed        (flush_done),
     .bist_clk       (bist_clk),
     .bist_en        (bist_en),
+    .bist_read_clock (bist_read_clock),
     .bist_write     (bist_write),
     .bist_read      (bist_read),
     .bist_addr      (bist_addr),

@@ -188,7 +188,11 @@ module fifo_write (
       pack <= 24'd0;
       lane <= 2'd0;
     end else if (take_byte) begin
-      pack[lane*8+:8] <= pkt_byte;
+      for (int k = 0; k < 3; k++) begin
+        if (lane == 2'(k)) begin
+          pack[8 * k +: 8] <= pkt_byte;
+        end
+      end
       lane <= lane + 2'd1;
     end
   end

@@ -33,6 +33,7 @@ module line_sched #(
   output logic [1:0]             waiting,
   output logic [15:0]            discard_count [4],
   input  logic [3:0]             flush_req,
+  input  logic [3:0]             bist_read_clock,
   input  logic                   dp_clear,
   output logic [3:0]             wr_hold,
   output logic [3:0]             flush_done
@@ -96,6 +97,7 @@ module line_sched #(
       .remap_output   (remap_output[link]),
       .remap_vc       (link_remap_vc[link]),
       .flush_req      (flush_req[link]),
+      .bist_clock     (bist_read_clock[link]),
       .busy           (link_busy[link]),
       .wake           (wake[link]),
       .take           (take[link]),

@@ -3,7 +3,7 @@
 // A control part on the ungated core clock accepts or refuses the start, switches each pair's BIST enable with the
 // BIST gate closed for four cycles before and after, and opens the gate while a pair runs. The March engine behind
 // the gate walks up w0, up r0w1, up r1w0, down r0w1, down r1w0, up r0 on both macros of the pair in parallel, reads
-// and writes interleaved at one operation per cycle. A collar mismatch comes back two cycles after its read.
+// and writes interleaved at one operation per cycle. A collar mismatch comes back three cycles after its read.
 module mbist (
   input  logic       clk,
   input  logic       rst_n,
@@ -16,6 +16,7 @@ module mbist (
 
   output logic       bist_clk,
   output logic [3:0] bist_en,
+  output logic [3:0] bist_read_clock,
   output logic       bist_write,
   output logic       bist_read,
   output logic [9:0] bist_addr,
@@ -56,6 +57,7 @@ module mbist (
   logic [2:0] element;
   logic       second_op;
   logic       pair_done;
+  logic       drain_seen;
   logic [2:0] next_element;
   logic       next_second_op;
   logic [9:0] next_addr;
@@ -65,8 +67,10 @@ module mbist (
   logic       next_inner;
   logic       read_delay1;
   logic       read_delay2;
+  logic       read_delay3;
   logic [9:0] addr_delay1;
   logic [9:0] addr_delay2;
+  logic [9:0] addr_delay3;
   logic [1:0] mismatch;
   logic       fail_now;
 
@@ -122,6 +126,9 @@ module mbist (
     end
   end
 
+  // The pair's read-side gate opens with the BIST gate, so its B port is clocked while the pair runs
+  assign bist_read_clock = {4{phase[3]}} & bist_en;
+
   clock_gate u_bist_gate (
     .clk_in      (clk),
     .enable      (phase[3]),
@@ -163,7 +170,7 @@ module mbist (
       bist_data <= 1'b0;
     end else if (element == DRAIN) begin
       element <= STOPPED;
-    end else if (element != STOPPED || (phase == RUN && !pair_done)) begin
+    end else if (element != STOPPED || (phase == RUN && !pair_done && !drain_seen)) begin
       element <= next_element;
       second_op <= next_second_op;
       bist_addr <= next_addr;
@@ -173,12 +180,14 @@ module mbist (
     end
   end
 
-  // Raised after the drain, so the gate closes after the last mismatch is taken
+  // Raised two cycles after the drain, so the gate closes after the last mismatch is taken
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
+      drain_seen <= 1'b0;
       pair_done <= 1'b0;
     end else begin
-      pair_done <= element == DRAIN;
+      drain_seen <= element == DRAIN;
+      pair_done <= drain_seen;
     end
   end
 
@@ -187,17 +196,21 @@ module mbist (
     if (!rst_n) begin
       read_delay1 <= 1'b0;
       read_delay2 <= 1'b0;
+      read_delay3 <= 1'b0;
       addr_delay1 <= 10'd0;
       addr_delay2 <= 10'd0;
+      addr_delay3 <= 10'd0;
     end else begin
       read_delay1 <= bist_read;
       read_delay2 <= read_delay1;
+      read_delay3 <= read_delay2;
       addr_delay1 <= bist_addr;
       addr_delay2 <= addr_delay1;
+      addr_delay3 <= addr_delay2;
     end
   end
 
-  assign mismatch = bist_mismatch[pair] & {2{read_delay2}};
+  assign mismatch = bist_mismatch[pair] & {2{read_delay3}};
   assign fail_now = mismatch != 2'b00;
 
   // Results
@@ -245,7 +258,7 @@ module mbist (
     end else if (fail_now && !failed) begin
       failed <= 1'b1;
       fail_sram <= {pair, ~mismatch[0]};
-      fail_addr <= addr_delay2;
+      fail_addr <= addr_delay3;
     end
   end
 

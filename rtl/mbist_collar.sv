@@ -15,19 +15,21 @@ module mbist_collar (
 );
 
   logic expected;
+  logic expected_late;
 
   assign macro_write = bist_write;
   assign macro_read = bist_read;
   assign macro_addr = bist_addr;
   assign macro_wdata = {32{bist_data}};
 
-  // The compare sits between B_DOUT and the mismatch flops, so it must stay a shallow tree beside the macros. These
-  // flops have no read qualifier and no reset, because the sequencer takes them only two cycles after its own reads
-  // and the BIST runs while the soft resets are held.
+  // The words come from the read-side capture flops, because B_DOUT alone takes most of a cycle at the slow corner.
+  // These flops have no read qualifier and no reset, because the sequencer takes them only three cycles after its
+  // own reads and the BIST runs while the soft resets are held.
   always_ff @(posedge bist_clk) begin
     expected <= bist_data;
-    bist_mismatch[0] <= read_data0 != {32{expected}};
-    bist_mismatch[1] <= read_data1 != {32{expected}};
+    expected_late <= expected;
+    bist_mismatch[0] <= read_data0 != {32{expected_late}};
+    bist_mismatch[1] <= read_data1 != {32{expected_late}};
   end
 
 endmodule

@@ -177,7 +177,9 @@ module packet_parser (
           pkt_cut_next   = 1'b1;
         end
       end else if (stream_unlock) begin
+        state_next      = ZEROS;
         zero_count_next = '0;
+        desync_next     = 1'b1;
       end
     end else if (stream_valid) begin
       case (state)
@@ -207,7 +209,11 @@ module packet_parser (
           header_index_next = header_index + 2'd1;
           header_bad_next   = header_bad | stream_bad;
           if (header_index != 2'd3) begin
-            header_bytes_next[8 * header_index +: 8] = stream_byte;
+            for (int k = 0; k < 3; k++) begin
+              if (header_index == 2'(k)) begin
+                header_bytes_next[8 * k +: 8] = stream_byte;
+              end
+            end
           end else if (header_reject) begin
             state_next          = ZEROS;
             zero_count_next     = '0;
@@ -279,10 +285,11 @@ module packet_parser (
 
   assign counting_zeros_next = (state_next == ZEROS);
 
-  // State
+  // Reset and hold leave the parser desynchronized, like a lock loss, so a lock gained inside a packet never
+  // takes payload bytes for a header
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
+      state        <= ZEROS;
       header_index <= '0;
       header_bad   <= 1'b0;
       packet_bad   <= 1'b0;
@@ -292,9 +299,9 @@ module packet_parser (
       remaining    <= '0;
       crc          <= '0;
       short_end    <= 1'b0;
-      desync       <= 1'b0;
+      desync       <= 1'b1;
     end else if (hold) begin
-      state        <= IDLE;
+      state        <= ZEROS;
       header_index <= '0;
       header_bad   <= 1'b0;
       packet_bad   <= 1'b0;
@@ -304,7 +311,7 @@ module packet_parser (
       remaining    <= '0;
       crc          <= '0;
       short_end    <= 1'b0;
-      desync       <= 1'b0;
+      desync       <= 1'b1;
     end else begin
       state        <= state_next;
       header_index <= header_index_next;

@@ -20,6 +20,7 @@ module read_channel #(
   input  logic [VC_CONTEXTS-1:0] remap_output,
   input  logic [VC_CONTEXTS-1:0][3:0] remap_vc,
   input  logic                   flush_req,
+  input  logic                   bist_clock,
   input  logic                   busy,
   input  logic                   wake,
   input  logic                   take,
@@ -136,7 +137,7 @@ module read_channel #(
       wr_hold <= 1'b0;
       flush_done <= 1'b0;
     end else begin
-      gate_enable <= active;
+      gate_enable <= active | bist_clock;
       visible <= ahead & ~flush_req;
       wr_hold <= flush_req;
       flush_done <= flush_req & wr_hold & cleared & (commit_gray == 12'd0);

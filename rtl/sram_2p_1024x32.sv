@@ -21,6 +21,9 @@ module sram_2p_1024x32 (
 
   logic [31:0] a_rdata_unused;
 
+  // BIST reads also run on b_clk, because the macro's Liberty times B_DOUT only from B_CLK; bist_clk
+  // clocks port A alone
+
   // A_DLY and B_DLY tied high as the datasheet requires
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (a_clk),
@@ -49,7 +52,7 @@ module sram_2p_1024x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (b_rdata),
     .B_BM        (32'h0),
-    .B_BIST_CLK  (bist_clk),
+    .B_BIST_CLK  (b_clk),
     .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (bist_b_enable),
     .B_BIST_WEN  (1'b0),
