@@ -1,0 +1,11 @@
+# Board and library margins shared by every mode
+
+# On-chip variation, also on the SRAMs, which have slow, typical and fast views
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Board
+set_input_transition 0.5 [all_inputs]
+set_load 10.0 [all_outputs]
