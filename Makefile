@@ -29,7 +29,7 @@ export DONT_USE_CELLS += sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Timing-driven placement; about a minute more, which CI can afford
 PLACE_TIMING_DRIVEN ?= 1
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-sdc clean FORCE
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-sdc clean FORCE model bench ci
 
 synth: $(BUILD)/synth/andover_chip.v
 floorplan: $(BUILD)/2_4_pdn.odb
@@ -106,6 +106,19 @@ flow-ci: check-floorplan check-floorplan-bad
 # Sign-off's early checks of the mode constraints on the placed chip
 check-sdc: $(BUILD)/3_place.odb
 	signoff run signoff/andover.toml --early $(BUILD)/3_place.odb
+
+# Reference model: rewrites the bench's vectors in tests/cases
+model:
+	python3 model/make_vectors.py
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/andover.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+# The test command: the bench checks, the flow through global placement with its floorplan
+# check, and sign-off's early constraint check on the placed database
+ci: bench flow-ci
+	signoff run signoff/andover.toml --early $(BUILD)/3_place.odb --out build/signoff/early
 
 clean:
 	rm -rf $(BUILD)
