@@ -64,7 +64,7 @@ Link layer
 
 Each link cycle carries one byte and two control samples. The rising edge of ``link_clk`` samples the byte's bits 3:0
 and ``valid``, and the following falling edge samples bits 7:4 and ``valid XOR error``. A byte with ``valid`` low is not
-part of the stream and is skipped. A byte with ``error`` high is part of the stream, is counted in ``BYTE_ERRORS``, and
+part of the stream, is skipped and is never counted. A byte with ``error`` high is part of the stream, is counted in ``BYTE_ERRORS``, and
 makes the block that holds it uncorrectable.
 
 The stream is made of 72-bit blocks, nine bytes each. Bit ``8*k + j`` of a block is bit j of its byte k, and byte 0 is
@@ -168,14 +168,16 @@ Parser rules
 ~~~~~~~~~~~~
 
 #. The parser looks for ``0xB8`` only while locked and between packets.
-#. A header is accepted as above. A header whose virtual channel is bound to no enabled context drops the packet and
-   counts ``PKT_UNBOUND``. Its payload, if any, is skipped by its word count.
+#. A header is accepted as above. A header held in an uncorrectable block is rejected and counts
+   ``HDR_UNCORRECTABLE``. A header whose virtual channel is bound to no enabled context drops the packet and counts
+   ``PKT_UNBOUND``. Its payload and CRC, if any, are skipped by its word count.
 #. A long packet's payload and CRC follow the header. A CRC that does not match, or an uncorrectable block anywhere in
-   the packet, marks the packet with an error. It is still stored and sent, with its CRC inverted at the output.
+   the packet, marks the packet with an error. It is still stored and sent. The output computes the CRC of the payload
+   as stored and sends it inverted.
 #. A packet is cut when the lock is lost or ``valid`` falls inside it. A cut packet keeps its word count. The words it
    did not receive are stored as zeros, and it is sent with the error mark.
-#. After a rejected header, an uncorrectable block that holds any header byte, or a cut packet, the parser is
-   desynchronized. It ignores sync bytes until it has seen eight zero bytes in a row. The first header after that is
+#. After reset, a link reset, a lock loss, a rejected header, an uncorrectable block that holds any header byte, or a
+   cut packet, the parser is desynchronized. It ignores sync bytes until it has seen eight zero bytes in a row. The first header after that is
    accepted only if it needed no correction and, for a long packet, only if its word count equals the context's expected
    word count, where the context has one. A rejected first header counts ``HDR_UNCORRECTABLE`` and starts the rule
    again. Sync bytes inside a payload are never searched for.
@@ -197,7 +199,7 @@ keeps:
    * - line count
      - cleared by frame start, incremented by every accepted long packet
    * - expected word count
-     - the word count of the first long packet after a frame start; none after reset or a frame start
+     - the word count of the first long packet since reset or the last frame start; none until then
    * - CRC errors
      - long packets whose CRC did not match
    * - word count errors
@@ -208,9 +210,9 @@ Line FIFO and admission
 
 Each link has a 2,048-word FIFO of 32-bit words. A packet takes one header word followed by ``ceil(WC/4)`` payload
 words, and a short packet takes one word. A packet is admitted when it has a header, if that many words are free;
-otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A packet that starts while the previous cut packet is
-still being zero-filled is also dropped and counted there. An admitted packet is visible to the output side only once
-it is complete. A packet whose word count needs more than 2,048 words is always dropped.
+otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A packet that starts while the previous packet is
+still being closed (for a cut packet, while it is zero-filled) is dropped and counted there too. An admitted
+packet is visible to the output side only once it is complete. A packet whose word count needs more than 2,048 words is always dropped.
 
 Output side
 -----------
@@ -341,7 +343,7 @@ and by their link's reset.
    * - 0x00
      - ``LINK_STATUS``
      - RO
-     - 0 locked, 1 parser desynchronized
+     - 0 locked, 1 parser desynchronized (from reset or a desynchronizing event until the next accepted header)
    * - 0x01
      - ``BLOCKS_CORRECTED``
      - RO
@@ -391,7 +393,9 @@ and by their link's reset.
      - RO
      - 15:0 CRC errors, 31:16 word count errors
 
-``CTX_BIND``, ``REMAP`` and ``OUT_ENABLE`` are cleared only by ``rst_n``. The virtual channel of ``CTX_BIND[c]``
+Context offsets at or above ``VC_CONTEXTS`` read 0 and ignore writes. ``PKT_OVERFLOW`` is cleared by whatever
+holds the FIFO write side: ``rst_n``, the link reset, the datapath reset and the BIST. ``PKT_DISCARDED_N`` is
+cleared only by ``rst_n``. ``CTX_BIND``, ``REMAP`` and ``OUT_ENABLE`` are cleared only by ``rst_n``. The virtual channel of ``CTX_BIND[c]``
 should change only while the context is disabled. A change of ``CTX_BIND[c]`` applies from the next header after it
 takes effect. A read of a link's registers while ``link_clk`` is stopped returns ``0xFFFFFFFF``.
 
@@ -418,7 +422,8 @@ Resets
      - The scheduler and both outputs are cleared and every FIFO is emptied. A packet being sent is cut short:
        ``outM_valid`` falls, and ``outM_clk`` keeps running for at least 16 cycles with ``outM_valid`` low. The link
        write sides are held while the bit is set, so packets that arrive meanwhile are lost. Registers keep their
-       contents. ``RESET_STATUS`` bit 8 is high when every FIFO is empty and held under this bit.
+       contents. ``RESET_STATUS`` bit 8 is high when every FIFO is empty and held under this bit, and bits 3:0 are
+       then high too.
 
 No pin or register accepts a transfer while the logic behind it is in reset: bytes of a link under reset are ignored,
 and an output under the datapath reset sends nothing. Registers stay readable and writable in every soft reset.
