@@ -282,7 +282,6 @@ class Context:
         self.frame = 0
         self.lines = 0
         self.expected = None
-        self.after_frame_start = False
         self.crc_errors = 0
         self.wc_errors = 0
 
@@ -329,8 +328,9 @@ class LinkRx:
     """Receiver of one link as the interface document describes it, at the true block alignment.
 
     `events` is a list of (record, kind, value): ("bind", (ctx, value)) changes a binding, ("blind", end) ignores
-    records up to end and restarts the parser desynchronized, ("clear", None) clears counters and frame state,
-    ("unbind_all", None) clears the bindings (chip reset).
+    records up to end and restarts the parser desynchronized, ("hunt", end) does the same but still counts error
+    bytes, ("clear", None) clears counters and frame state, ("unbind_all", None) clears the bindings (chip reset),
+    and ("snap", key) keeps a copy of the counters and context state in `snapshots`.
     """
 
     def __init__(self, link, contexts=8):
@@ -340,7 +340,7 @@ class LinkRx:
         self.descrambler = Scrambler()
         self.stored = []
         self.syncs_seen = 0
-        self.lost_headers = 0
+        self.snapshots = {}
         self.reset_parser(desync=True)
 
     def reset_parser(self, desync):
@@ -372,14 +372,17 @@ class LinkRx:
         block = []
         block_flags = []
         blind_until = -1
+        bytes_blind_until = -1
         gap_offset = None
         for index, (value, valid, error, _mark) in enumerate(records):
             while pending and pending[0][0] <= index:
                 _, kind, argument = pending.pop(0)
                 if kind == "bind":
                     self.contexts[argument[0]].bind = argument[1]
-                elif kind == "blind":
+                elif kind in ("blind", "hunt"):
                     blind_until = argument
+                    if kind == "blind":
+                        bytes_blind_until = argument
                     self.drop_current()
                     self.reset_parser(desync=True)
                 elif kind == "clear":
@@ -389,6 +392,8 @@ class LinkRx:
                 elif kind == "unbind_all":
                     for context in self.contexts:
                         context.bind = 0
+                elif kind == "snap":
+                    self.snapshots[argument] = self.snapshot()
             if not valid:
                 # the gap sits between the bytes already in this block and the next one
                 if gap_offset is None:
@@ -403,10 +408,12 @@ class LinkRx:
                 continue
             data, outcome = decode_block(block)
             if any(block_flags):
+                data = bytearray(block[:8])
                 outcome = "uncorrectable"
             seen = index > blind_until
-            if seen:
+            if index > bytes_blind_until:
                 self.counters["BYTE_ERRORS"] += sum(block_flags)
+            if seen:
                 if outcome == "corrected":
                     self.counters["BLOCKS_CORRECTED"] += 1
                 elif outcome == "uncorrectable":
@@ -424,6 +431,11 @@ class LinkRx:
             block_flags = []
         self.drop_current()
         return self.stored
+
+    def snapshot(self):
+        contexts = [(context.frame | context.lines << 16, context.crc_errors | context.wc_errors << 16)
+                    for context in self.contexts]
+        return {"counters": dict(self.counters), "contexts": contexts}
 
     def drop_current(self):
         self.current = None
@@ -474,8 +486,7 @@ class LinkRx:
     def take_header(self, record):
         vc, dt, field, outcome = decode_header(self.header)
         if self.header_bad:
-            # whether this header is also counted is left open, so callers widen HDR_* by lost_headers
-            self.lost_headers += 1
+            self.counters["HDR_UNCORRECTABLE"] += 1
             self.enter_desync()
             return
         if outcome == "rejected":
@@ -507,7 +518,6 @@ class LinkRx:
                 context.frame = field
                 context.lines = 0
                 context.expected = None
-                context.after_frame_start = True
             self.stored.append(Stored(self.link, ctx, vc, dt, field, b"", False, False,
                                       self.header_first, record))
             self.state = "idle"
@@ -515,9 +525,7 @@ class LinkRx:
             return
         context.lines = (context.lines + 1) & 0xFFFF
         if context.expected is None:
-            if context.after_frame_start:
-                context.expected = field
-                context.after_frame_start = False
+            context.expected = field
         elif field != context.expected:
             context.wc_errors = (context.wc_errors + 1) & 0xFFFF
         self.current = {"ctx": ctx, "vc": vc, "dt": dt, "wc": field, "payload": bytearray(), "crc": [],

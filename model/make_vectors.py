@@ -49,7 +49,8 @@ OP = {
     "START_LINKS": 0x01, "WAIT_POS": 0x02, "WAIT_NS": 0x03, "SPI_WRITE": 0x04, "SPI_READ": 0x05,
     "SPI_RANGE": 0x06, "SPI_POLL": 0x07, "CHIP_RESET": 0x08, "PAUSE": 0x09, "RESUME": 0x0A,
     "WAIT_OUT_HDR": 0x0B, "WAIT_DRAIN": 0x0C, "CHECK_LATENCY": 0x0D, "EDGE_MARK": 0x0E,
-    "CHECK_NO_EDGES": 0x0F, "CHECK_QUIET": 0x10, "LINK_CLOCK": 0x11, "FIGURES": 0x12, "END": 0xFF,
+    "CHECK_NO_EDGES": 0x0F, "CHECK_QUIET": 0x10, "LINK_CLOCK": 0x11, "FIGURES": 0x12, "WAIT_SENT": 0x13,
+    "CONTINUE": 0x14, "END": 0xFF,
 }
 
 # expected entry flags, shared with the output monitor
@@ -85,6 +86,7 @@ class Scenario:
         self.rendered = False
         self.rx_a = None
         self.rx_b = None
+        self.outputs = None
 
     # script
 
@@ -98,6 +100,14 @@ class Scenario:
     def wait_pos(self, link, record, note=""):
         self.op("WAIT_POS", link, record, note=note or f"link {link} reaches record {record}")
         self.cursor = max(self.cursor, record)
+
+    def pause(self, record, note=""):
+        """Every link stops at `record` and sends only invalid cycles until resumed."""
+        self.op("PAUSE", 0xF, record, note=note or f"links stop at record {record}")
+
+    def resume(self, record, note=""):
+        self.op("RESUME", 0xF, note=note or f"links send again from record {record}")
+        self.cursor = record
 
     def wait_ns(self, ns, note=""):
         self.op("WAIT_NS", 0, ns, note=note or f"wait {ns} ns")
@@ -139,20 +149,27 @@ class Scenario:
         self.write(OUT_ENABLE, mask, note or f"OUT_ENABLE = {mask}")
         self.out_timeline.append((self.cursor, mask))
 
-    def counter(self, link, name, note=""):
-        self.read(link_register(link, name), Lazy(lambda: self.rx_b[link].counters[name]), 0xFFFF,
-                  note or f"link {link} {name}")
+    def counter(self, link, name, note="", snap=None):
+        def value():
+            rx = self.rx_b[link]
+            return rx.counters[name] if snap is None else rx.snapshots[snap]["counters"][name]
 
-    def counters(self, link, names=COUNTERS):
+        self.read(link_register(link, name), Lazy(value), 0xFFFF, note or f"link {link} {name}")
+
+    def counters(self, link, names=COUNTERS, snap=None):
         for name in names:
-            self.counter(link, name)
+            self.counter(link, name, snap=snap)
 
-    def context_state(self, link, ctx, frame_mask=0xFFFFFFFF, error_mask=0xFFFFFFFF):
+    def context_state(self, link, ctx, frame_mask=0xFFFFFFFF, error_mask=0xFFFFFFFF, snap=None):
         def frame():
+            if snap is not None:
+                return self.rx_b[link].snapshots[snap]["contexts"][ctx][0]
             context = self.rx_b[link].contexts[ctx]
             return context.frame | context.lines << 16
 
         def errors():
+            if snap is not None:
+                return self.rx_b[link].snapshots[snap]["contexts"][ctx][1]
             context = self.rx_b[link].contexts[ctx]
             return context.crc_errors | context.wc_errors << 16
 
@@ -162,6 +179,20 @@ class Scenario:
             self.read(link_register(link, "CTX_ERRORS", ctx), Lazy(errors), error_mask,
                       f"link {link} CTX_ERRORS[{ctx}]")
 
+    def snapshot(self, key, record):
+        """Receiver state of every link at `record`, for reads made while the links are paused there."""
+        for link in range(4):
+            self.extra_events[link].append((record, "snap", key))
+
+    def sent(self, output, link, record, timeout_us=200, note=""):
+        """Wait until output has sent every packet of link that starts on the link before `record`."""
+        def count():
+            return sum(1 for entry in self.outputs[output] if entry[0] == link and entry[5].first_record < record)
+
+        self.op("WAIT_SENT", output, link, Lazy(count), timeout_us,
+                note=note or f"output {output} has sent link {link}'s packets up to record {record}")
+        self.cursor += 100
+
     def drain(self, timeout_us=400, settle_ns=20000):
         self.op("WAIT_DRAIN", 0, timeout_us, settle_ns, note="every expected packet delivered")
         self.cursor += settle_ns // 20
@@ -169,15 +200,24 @@ class Scenario:
     def end(self):
         self.op("END", note="final checks")
 
+    def continue_with(self, name):
+        """Runs the case `name` after this one, from a chip reset, in the same bench run."""
+        packed = int.from_bytes(name.encode().rjust(15, b"\0"), "big")
+        assert self.ops[-1][0] == OP["END"] and len(name) <= 15
+        self.ops.insert(len(self.ops) - 1, [OP["CONTINUE"], packed >> 96, packed >> 64 & 0xFFFFFFFF,
+                                            packed >> 32 & 0xFFFFFFFF, packed & 0xFFFFFFFF,
+                                            f"chip reset, then the {name} case"])
+
     # windows where the model cannot say whether a packet survives
 
     def window(self, links, start, end, kind):
         self.windows.append((set(links), start, end, kind))
         for link in links:
-            if kind in ("link", "chip", "lock"):
-                self.extra_events[link].append((start, "blind", end))
             if kind in ("link", "chip"):
+                self.extra_events[link].append((start, "blind", end))
                 self.extra_events[link].append((start, "clear", None))
+            if kind == "lock":
+                self.extra_events[link].append((start, "hunt", end))
             if kind == "chip":
                 self.extra_events[link].append((start, "unbind_all", None))
 
@@ -192,6 +232,14 @@ class Scenario:
             crc ^= 0x0101
             assert crc & 0xFF != SYNC and crc >> 8 != SYNC
         return self.tx[link].packet(vc, RAW10, wc, payload, crc=crc, gap=gap, header=header, note=note)
+
+    def gapped_line(self, link, vc, wc, at, count, note="line with a valid gap"):
+        """A line with `count` invalid link cycles ahead of the first block boundary after payload byte `at`."""
+        packet = self.line(link, vc, wc, note=note)
+        boundary = (packet.sync_index + 5 + at + 7) // 8 * 8
+        assert boundary + 8 < packet.last_index, "gap too close to the end of the line"
+        self.tx[link].gap_before_data(boundary, count)
+        return packet
 
     def short(self, link, vc, dt, field, gap=8, header=None, note="short"):
         assert field & 0xFF != SYNC and field >> 8 != SYNC
@@ -310,6 +358,7 @@ class Scenario:
                     mark = marks.index(source.last_index) + 1
                 seq = getattr(source, "seq", 0) if source is not None else 0
                 outputs[output].append((link, flags, seq, mark, output_packet(packet, vc), packet))
+        self.outputs = outputs
         return outputs
 
     def source_packet(self, link, stored):
@@ -430,9 +479,9 @@ def partial_load():
     sc.op("EDGE_MARK", note="outM_clk edge counts from here")
     sc.drain()
     sc.op("CHECK_NO_EDGES", 2, note="output 1 clock stopped")
-    # the parser state of a link that never saw a header is left open, so only lock is read there
     for link in range(4):
-        sc.read(link_register(link, "LINK_STATUS"), 1, 3 if link < 2 else 1, f"link {link} locked")
+        sc.read(link_register(link, "LINK_STATUS"), 1 if link < 2 else 3, 3,
+                f"link {link} locked" + ("" if link < 2 else ", no header accepted since reset"))
     for link in (0, 1):
         sc.context_state(link, 0, error_mask=0)
     sc.end()
@@ -468,7 +517,7 @@ def idle():
     sc.wait_pos(0, end - 10)
     sc.wait_ns(2000)
     for link in range(4):
-        sc.read(link_register(link, "LINK_STATUS"), 1, 1, f"link {link} still locked")
+        sc.read(link_register(link, "LINK_STATUS"), 3, 3, f"link {link} still locked, no header since reset")
         sc.counters(link, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "LOCK_LOSSES"))
     sc.op("CHECK_NO_EDGES", 3, note="both output clocks stopped")
     sc.end()
@@ -682,10 +731,7 @@ def link_errors():
     sc.counters(1, ("BLOCKS_UNCORRECTABLE", "HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND"))
     sc.context_state(1, 0)
     sc.counter(2, "BLOCKS_UNCORRECTABLE")
-    sc.read_range(link_register(2, "HDR_UNCORRECTABLE"), Lazy(lambda: sc.rx_a[2].counters["HDR_UNCORRECTABLE"]),
-                  Lazy(lambda: sc.rx_a[2].counters["HDR_UNCORRECTABLE"] + sc.rx_a[2].lost_headers),
-                  "link 2 HDR_UNCORRECTABLE, the lost header may count")
-    sc.counters(2, ("HDR_CORRECTED", "PKT_UNBOUND"))
+    sc.counters(2, ("HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND"))
     sc.context_state(2, 0, error_mask=0xFFFF0000)
     sc.read(link_register(2, "LINK_STATUS"), 1, 3, "link 2 locked and in sync")
     sc.read(link_register(3, "LOCK_LOSSES"), 1, 0xFFFF, "link 3 LOCK_LOSSES")
@@ -860,7 +906,7 @@ def resets():
     sc.start()
     standard_routes(sc)
     begin = max(sc.cursor + 300, 3000)
-    total = 21
+    total = 23
     for link in range(4):
         sc.idle_until(link, begin + 47 * link)
         frame_of_lines(sc, link, link, 9, total)
@@ -888,11 +934,11 @@ def resets():
         sc.write(RESET_CONTROL, 1 << link, f"link {link} reset")
         sc.wait_ns(12000)
         sc.read(RESET_STATUS, 1 << link, 0x10F, f"link {link} held, FIFO empty")
-        if link in (0, 3):
-            sc.read(link_register(link, "CTX_BIND"), link << 4 | 1, note="binding kept")
-            sc.remap(link, 0, link // 2, link)
-            sc.read(link_register(link, "REMAP"), link << 4 | link // 2, note="remap readable in reset")
-            sc.read(link_register(link, "LINK_STATUS"), 0, 1, "receiver held")
+        sc.read(link_register(link, "CTX_BIND"), link << 4 | 1, note="binding kept")
+        sc.remap(link, 0, link // 2, link)
+        sc.read(link_register(link, "REMAP"), link << 4 | link // 2, note="remap readable in reset")
+        sc.read(link_register(link, "LINK_STATUS"), 2, 3, "receiver held, parser desynchronized")
+        sc.read(link_register(link, "CTX_FRAME"), 0, note="frame state cleared")
         sc.write(RESET_CONTROL, 0, f"link {link} reset released")
         release = sc.cursor + 100
         sc.read(RESET_STATUS, 0, 0x10F, "released")
@@ -909,15 +955,16 @@ def resets():
     sc.write(RESET_CONTROL, 0x100, "datapath reset")
     sc.wait_ns(3000)
     sc.op("CHECK_QUIET", 1, note="output 1 packet cut, valid low")
-    # every link write side is held and empty as well, so bits 3:0 may read as set
-    sc.read(RESET_STATUS, 0x100, 0x100, "datapath held, FIFOs empty")
+    sc.read(RESET_STATUS, 0x10F, 0x10F, "datapath held, every FIFO empty")
     sc.write(RESET_CONTROL, 0, "datapath reset released")
     sc.read(RESET_STATUS, 0, 0x10F, "released")
-    sc.window(range(4), start, sc.cursor + 200, "dp")
+    datapath_end = sc.cursor + 200
+    sc.window(range(4), start, datapath_end, "dp")
 
-    # chip reset in mid-line, then a frame in the first spi_sclk cycle
+    # chip reset in mid-line, after a line of every link has been committed, so no read pointer is at zero, then a
+    # frame in the first spi_sclk cycle
     line += 1
-    while ends[0][line] < sc.cursor + 900:
+    while ends[0][line] < sc.cursor + 900 or ends[0][line - 1] < datapath_end + 300:
         line += 1
     middle = ends[0][line] - 900
     sc.wait_pos(0, middle, "link 0 in mid-line")
@@ -989,6 +1036,19 @@ def spi():
     sc.read(CHIP_ID, 0x414E4401, note="CHIP_ID unchanged")
     sc.read(OUT_ENABLE, 0x1, note="OUT_ENABLE unchanged")
     sc.read(link_register(0, "CTX_BIND", 0), values[link_register(0, "CTX_BIND", 0)], note="CTX_BIND unchanged")
+
+    # context offsets beyond the last context, which must not alias onto the low ones
+    for link in range(4):
+        high = 8 + 7 * (link % 2)
+        for name in ("CTX_BIND", "REMAP"):
+            sc.write(link_register(link, name, high), 0xFFFFFFFF, f"link {link} {name}[{high}], beyond the contexts")
+    for link in range(4):
+        high = 8 + 7 * (link % 2)
+        for name in ("CTX_BIND", "REMAP", "CTX_FRAME", "CTX_ERRORS"):
+            sc.read(link_register(link, name, high), 0, note=f"link {link} {name}[{high}] reads 0")
+        for name in ("CTX_BIND", "REMAP"):
+            address = link_register(link, name, high - 8)
+            sc.read(address, values[address], note=f"link {link} {name}[{high - 8}] unchanged")
 
     # frame endings
     sc.write(OUT_ENABLE, 0x2, "cs raised at the falling edge after clock 64", cs_at_fall=True)
@@ -1068,11 +1128,477 @@ def mbist():
     return sc
 
 
+def _corrupt(raw, bits):
+    """Header bytes with header bits inverted: 0 to 25 the covered bits, 26 to 31 the ECC bits."""
+    raw = bytearray(raw)
+    for bit in bits:
+        if bit < 24:
+            raw[bit // 8] ^= 1 << (bit % 8)
+        elif bit < 26:
+            raw[3] ^= 1 << (bit - 18)
+        else:
+            raw[3] ^= 1 << (bit - 26)
+    return bytes(raw)
+
+
+def _block_start(tx):
+    """Pads the data stream to a block boundary and returns the next block number."""
+    tx.idle(-len(tx.data) % 8)
+    return len(tx.data) // 8
+
+
+def counters():
+    sc = Scenario("counters", 11)
+    sc.start()
+    channels = {link: [(3 * ctx + 5 * link + 1) % 16 for ctx in range(8)] for link in range(4)}
+    unbound = {link: [vc for vc in range(16) if vc not in channels[link]] for link in range(4)}
+    for link in range(4):
+        for ctx in range(8):
+            sc.bind(link, ctx, channels[link][ctx])
+            sc.remap(link, ctx, (ctx + link) % 2, (5 * ctx + 3 * link + 2) % 16)
+    begin = max(sc.cursor + 300, 3000)
+
+    def word_count(link, ctx):
+        return 24 + 8 * ctx + 4 * link
+
+    # round one: a frame on every context, then line, header and valid faults
+    for link in range(4):
+        tx = sc.tx[link]
+        vcs = channels[link]
+        sc.idle_until(link, begin + 41 * link)
+        for ctx in range(8):
+            sc.short(link, vcs[ctx], FRAME_START, 0x20 + 0x100 * link + ctx)
+        lines = [1 + (ctx + link) % 3 for ctx in range(8)]
+        for number in range(3):
+            for ctx in range(8):
+                if number >= lines[ctx]:
+                    continue
+                wc = word_count(link, ctx)
+                if number == lines[ctx] - 1 and number > 0 and (3 * ctx + link) % 5 == 2:
+                    wc += 4
+                sc.line(link, vcs[ctx], wc, crc_error=number == 0 and (ctx + link) % 4 == 1)
+
+        # single errors, a double error and flagged bytes in idle blocks
+        tx.idle(64)
+        first = _block_start(tx) + 1
+        singles = 3 + link
+        for number in range(singles):
+            tx.flip(first + 3 * number, (11 * number + 7 * link) % 72)
+        double = first + 3 * singles + 2
+        tx.flip(double, 2 + link)
+        tx.flip(double, 40 + 3 * link)
+        for number in range(2 + link):
+            tx.flag(double + 4 + 2 * number, (number + 2 * link) % 9)
+        both = double + 4 + 2 * (2 + link)
+        tx.flag(both, (link + 3) % 9)
+        tx.flip(both, (13 * link + 5) % 72)
+        tx.idle(8 * (3 * singles + 2 * link + 16))
+        tx.gap_before_line(tx.line_of(len(tx.data)) + 3, 2 + link)
+        tx.idle(32)
+
+        # corrected headers on a bound and an unbound channel, rejected ones, unbound packets
+        ctx = (link + 2) % 8
+        for number in range(3):
+            raw = _corrupt(header_bytes(vcs[ctx], 0x08 + number, 0x1200 + 0x10 * link + number),
+                           [(5 * number + 9 * link) % 32])
+            assert decode_header(raw)[3] == "corrected"
+            sc.short(link, vcs[ctx], 0x08 + number, 0x1200 + 0x10 * link + number, header=raw,
+                     note="corrected header")
+        other = (link + 3) % 8
+        raw = _corrupt(header_bytes(vcs[other], RAW10, word_count(link, other)), [13 + link])
+        sc.line(link, vcs[other], word_count(link, other), header=raw, note="line with a corrected header")
+        raw = _corrupt(header_bytes(unbound[link][2], 0x0D, 0x0700 + link), [27 + link])
+        sc.short(link, unbound[link][2], 0x0D, 0x0700 + link, header=raw, note="corrected header, unbound")
+        sc.short(link, unbound[link][0], 0x0A, 0x4400 + link, note="unbound short packet")
+        sc.line(link, unbound[link][1], 40 + 4 * link, note="unbound line")
+        raw = _corrupt(header_bytes(vcs[ctx], 0x0C, 0x3300 + link), [link, link + 9])
+        assert decode_header(raw)[3] == "rejected"
+        sc.short(link, vcs[ctx], 0x0C, 0x3300 + link, header=raw, note="rejected header")
+        sc.line(link, vcs[other], word_count(link, other) + 8, note="first header after it, wrong word count")
+        sc.line(link, vcs[other], word_count(link, other), note="accepted")
+
+        # lines cut by valid gaps of one and three cycles, each followed by a line of the expected length
+        cut = (link + 5) % 8
+        sc.gapped_line(link, vcs[cut], word_count(link, cut) + 48, 8 + 8 * link, 1, note="cut by one invalid cycle")
+        sc.line(link, vcs[cut], word_count(link, cut), note="first line after the cut")
+        cut = (link + 6) % 8
+        sc.gapped_line(link, vcs[cut], word_count(link, cut) + 40, 16, 3, note="cut by three invalid cycles")
+        sc.line(link, vcs[cut], word_count(link, cut), note="first line after the cut")
+        tx.idle(64)
+    round_end = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4))
+
+    # first snapshot, read while the links are paused
+    middle = round_end + 300
+    middle_names = ("BLOCKS_CORRECTED", "BYTE_ERRORS", "HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND")
+    sc.snapshot("middle", middle)
+
+    # round two: a line on every context, a new frame on the odd ones, and a line too long for the FIFO
+    second = middle + 400
+    for link in range(4):
+        vcs = channels[link]
+        sc.idle_until(link, second + 37 * link)
+        for ctx in range(1, 8, 2):
+            sc.short(link, vcs[ctx], FRAME_START, 0x60 + 0x100 * link + ctx)
+        for number in range(2):
+            for ctx in range(8):
+                if number == 0 or ctx % 2:
+                    wc = word_count(link, ctx) + (4 if (ctx + 2 * link) % 7 == 3 else 0)
+                    sc.line(link, vcs[ctx], wc)
+        sc.line(link, vcs[7], 8190, note="needs 2049 words")
+        sc.tx[link].idle(64)
+
+    # lock lost on 31 flagged blocks, a link at a time, and found again
+    bursts = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 300
+    burst_starts = []
+    relocked = []
+    for link in range(4):
+        tx = sc.tx[link]
+        sc.idle_until(link, bursts + 400 * link)
+        burst = _block_start(tx)
+        for block in range(burst, burst + 31):
+            tx.flag(block, (block * 5 + link) % 9)
+        start = sc.record_estimate(link, 8 * burst)
+        burst_starts.append(start)
+        tx.idle(8 * 31 + LOCK_RECORDS * 8 // 9 + 200)
+        relocked.append(sc.record_estimate(link, len(tx.data)))
+        sc.window([link], start, relocked[-1], "lock")
+
+    # round three: the first lines after relock, of the expected length
+    third = max(relocked) + 100
+    for link in range(4):
+        sc.idle_until(link, third + 23 * link)
+        sc.line(link, channels[link][0], word_count(link, 0), note="first line after relock")
+        sc.short(link, channels[link][0], 0x0B, 0x0500 + link)
+        sc.tx[link].idle(64)
+    final = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 300
+    sc.snapshot("final", final)
+
+    # every link reset at once while the links are paused, then the hunt from the record where they stopped
+    sc.window(range(4), final + 1, final + LOCK_RECORDS + 300, "link")
+    after = final + LOCK_RECORDS + 400
+    for link in range(4):
+        tx = sc.tx[link]
+        vcs = channels[link]
+        ctx = (link + 1) % 8
+        sc.idle_until(link, after + 29 * link)
+        sc.short(link, vcs[ctx], FRAME_START, 0x70 + link)
+        sc.line(link, vcs[ctx], word_count(link, ctx))
+        sc.line(link, vcs[ctx], word_count(link, ctx), crc_error=True)
+        raw = _corrupt(header_bytes(vcs[ctx], 0x09, 0x0900 + link), [20 + link])
+        sc.short(link, vcs[ctx], 0x09, 0x0900 + link, header=raw, note="corrected header")
+        sc.short(link, unbound[link][3], 0x0A, 0x0A00 + link, note="unbound short packet")
+        tx.idle(32)
+        tx.flip(_block_start(tx) + 1, 30 + link)
+        tx.idle(64)
+    sc.render()
+
+    # the script
+    assert sc.cursor <= begin
+    sc.pause(middle)
+    for link in range(4):
+        sc.wait_pos(link, middle)
+    for link in range(4):
+        sc.counters(link, middle_names, snap="middle")
+    for link in range(4):
+        for ctx in range(8):
+            sc.context_state(link, ctx, snap="middle")
+    sc.resume(middle)
+
+    for link in range(4):
+        done = burst_starts[link] + 31 * 9
+        assert sc.cursor <= done
+        sc.wait_pos(link, done + 10, f"link {link} has sent its flagged blocks")
+        sc.read(link_register(link, "LINK_STATUS"), 2, 3, f"link {link} hunting after the lock loss")
+        # The lock falls at the 16th flagged block at the earliest and needs 64 good blocks to come back
+        assert sc.cursor <= burst_starts[link] + 80 * 9
+    sc.pause(final)
+    for link in range(4):
+        sc.wait_pos(link, final)
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked again and in sync")
+        sc.counters(link, ("BLOCKS_CORRECTED", "BYTE_ERRORS", "HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND"),
+                    snap="final")
+        sc.read(link_register(link, "PKT_OVERFLOW"), Lazy(lambda link=link: sc.dropped[link]), 0xFFFF,
+                f"link {link} PKT_OVERFLOW")
+        sc.read(link_register(link, "LOCK_LOSSES"), 1, 0xFFFF, f"link {link} LOCK_LOSSES")
+        sc.read_range(link_register(link, "BLOCKS_UNCORRECTABLE"),
+                      Lazy(lambda link=link: sc.rx_b[link].snapshots["final"]["counters"]["BLOCKS_UNCORRECTABLE"] + 16),
+                      Lazy(lambda link=link: sc.rx_b[link].snapshots["final"]["counters"]["BLOCKS_UNCORRECTABLE"] + 31),
+                      f"link {link} BLOCKS_UNCORRECTABLE, some flagged blocks fall in the hunt")
+    for link in range(4):
+        for ctx in range(8):
+            sc.context_state(link, ctx, snap="final")
+    for link in range(4):
+        ctx = (1 - link) % 4
+        for offset in (0x80, 0x88, 0x90 + ctx, 0xB0 + ctx, 0xC0 + ctx):
+            address = 0x100 * (link + 1) + offset
+            sc.read(address, 0, note=f"unlisted 0x{address:04x}, above the link registers")
+
+    sc.write(RESET_CONTROL, 0x00F, "every link reset")
+    sc.poll(RESET_STATUS, 0x00F, 0x10F, 20, "every link held, FIFOs empty")
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 2, 3, f"link {link} receiver held")
+        for name in COUNTERS:
+            sc.read(link_register(link, name), 0, 0xFFFF, f"link {link} {name} cleared")
+        for ctx in range(8):
+            sc.read(link_register(link, "CTX_FRAME", ctx), 0, note=f"link {link} CTX_FRAME[{ctx}] cleared")
+            sc.read(link_register(link, "CTX_ERRORS", ctx), 0, note=f"link {link} CTX_ERRORS[{ctx}] cleared")
+        ctx = (3 * link + 2) % 8
+        sc.read(link_register(link, "CTX_BIND", ctx), channels[link][ctx] << 4 | 1, note="binding kept")
+        sc.read(link_register(link, "REMAP", ctx), ((5 * ctx + 3 * link + 2) % 16) << 4 | (ctx + link) % 2,
+                note="remap entry kept")
+    sc.write(RESET_CONTROL, 0, "link resets released")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+    sc.resume(final)
+
+    sc.drain()
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.counters(link, [name for name in COUNTERS if name != "PKT_OVERFLOW"])
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW")
+        sc.context_state(link, (link + 1) % 8)
+        sc.context_state(link, (link + 2) % 8)
+    sc.end()
+    return sc
+
+
+def scheduler():
+    sc = Scenario("scheduler", 12)
+    sc.start()
+    # context 0 to output 0, context 1 to output 1, context 2 to output 0 until it is disabled
+    for link in range(4):
+        sc.bind(link, 0, link)
+        sc.remap(link, 0, 0, link)
+        sc.bind(link, 1, 4 + link)
+        sc.remap(link, 1, 1, 8 + link)
+        sc.bind(link, 2, 8 + link)
+        sc.remap(link, 2, 0, 12 + link)
+    begin = max(sc.cursor + 300, 3000)
+
+    # latency of every link to each output, one link at a time
+    slot = begin
+    for link in range(4):
+        tx = sc.tx[link]
+        sc.idle_until(link, slot)
+        frame = sc.short(link, link, FRAME_START, 0x10 + link, note="frame start, latency")
+        tx.mark_last_byte(frame)
+        tx.idle(200)
+        line = sc.line(link, 4 + link, 320, note="line, latency")
+        tx.mark_last_byte(line)
+        tx.idle(16)
+        slot = sc.record_estimate(link, len(tx.data)) + 600
+
+    # a queue on every link for one output at a time, released together
+    def queue(output, start, counts, last_served, wc=480):
+        for link in range(4):
+            sc.idle_until(link, start + 31 * link)
+            for _ in range(counts[link]):
+                sc.line(link, 4 * output + link, wc, note=f"queued for output {output}")
+            sc.tx[link].idle(64)
+        release = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 600
+        order = schedule_order({link: [1 + (wc + 3) // 4] * counts[link] for link in range(4)}, last_served)
+        queues = {link: [packet for packet in sc.tx[link].packets if packet.note == f"queued for output {output}"]
+                  for link in range(4)}
+        for place, link in enumerate(order, 1):
+            queues[link].pop(0).seq = place
+        return release, order
+
+    hold_one = slot + 300
+    release_one, order_one = queue(1, hold_one + SPI_RECORDS + 300, {0: 2, 1: 2, 2: 2, 3: 3}, 3)
+    assert order_one == [3, 0, 1, 2, 3, 0, 1, 2, 3], order_one
+    hold_zero = release_one + SPI_RECORDS + 2000
+    release_zero, order_zero = queue(0, hold_zero + SPI_RECORDS + 300, {0: 2, 1: 3, 2: 2, 3: 2}, 3)
+    assert order_zero == [1, 2, 3, 0, 1, 2, 3, 0, 1], order_zero
+
+    # each output alone, with every link sending to it while the other takes nothing
+    alone = {}
+    start = release_zero + SPI_RECORDS + 2000
+    for output in (1, 0):
+        hold = start
+        for link in range(4):
+            sc.idle_until(link, hold + SPI_RECORDS + 200 + 43 * link)
+            sc.line(link, 4 * output + link, 200, note=f"output {output} alone")
+            sc.short(link, 4 * output + link, 0x0B, 0x0100 * output + 0x20 + link, note=f"output {output} alone")
+            sc.line(link, 4 * output + link, 120, note=f"output {output} alone")
+            sc.tx[link].idle(64)
+        sent = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 10
+        alone[output] = (hold, sent)
+        start = sent + 4 * 100 + SPI_RECORDS + 600
+
+    # lines of context 2 wait for output 0 while the context is disabled, and are discarded at the head
+    discard_hold = start
+    for link in range(4):
+        sc.idle_until(link, discard_hold + SPI_RECORDS + 200 + 37 * link)
+        sc.line(link, 8 + link, 200, note="discarded")
+        sc.short(link, 8 + link, 0x0C, 0x0300 + link, note="discarded")
+        sc.line(link, 8 + link, 96, note="discarded")
+        sc.tx[link].idle(64)
+    disable = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 400
+    discard_release = disable + 4 * SPI_RECORDS + 700
+    for link in range(4):
+        sc.idle_until(link, discard_release + SPI_RECORDS + 900 + 29 * link)
+        sc.short(link, 8 + link, 0x0C, 0x0400 + link, note="unbound now")
+        sc.line(link, link, 160, note="after the discards")
+        sc.tx[link].idle(64)
+
+    # a line too long for any FIFO on every link, then a datapath reset and a link reset of every link
+    for link in range(4):
+        sc.line(link, link, 8190, note="needs 2049 words")
+        sc.tx[link].idle(64)
+    quiet = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 300
+    sc.snapshot("before resets", quiet)
+    datapath_reset = quiet + 12 * SPI_RECORDS + 300
+    link_reset = datapath_reset + 12 * SPI_RECORDS + 200
+    release = link_reset + 8 * SPI_RECORDS
+    sc.window(range(4), link_reset - 100, release + LOCK_RECORDS + 300, "link")
+    after = release + LOCK_RECORDS + 400
+    for link in range(4):
+        sc.idle_until(link, after + 31 * link)
+        sc.line(link, link, 160, note="after the resets")
+        sc.tx[link].idle(64)
+
+    # datapath resets that cut a line on each output, 35 ns later into it each time, so that the cuts fall on
+    # every byte of a payload word
+    cuts = []
+    start = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 500
+    for number in range(6):
+        sc.idle_until(0, start)
+        sc.line(0, 0, note="cut by the datapath reset")
+        sc.idle_until(2, start + 11)
+        sc.line(2, 6, note="cut by the datapath reset")
+        end = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in (0, 2))
+        cuts.append((start, end))
+        sc.window(range(4), end - 20, end + 5 * SPI_RECORDS + 300, "dp")
+        start = end + 5 * SPI_RECORDS + 600
+    for link in range(4):
+        sc.idle_until(link, start + 37 * link)
+        sc.line(link, link, 240, note="after the cuts")
+        sc.line(link, 4 + link, 240, note="after the cuts")
+        sc.tx[link].idle(64)
+    sc.render()
+
+    # the script
+    assert sc.cursor <= begin
+    sc.wait_pos(0, hold_one)
+    sc.out_enable(1, "output 1 takes no new packet")
+    sc.wait_pos(0, release_one)
+    sc.out_enable(3, "output 1 released: fullest first, then round-robin")
+    sc.wait_pos(0, hold_zero)
+    sc.out_enable(2, "output 0 takes no new packet")
+    sc.wait_pos(0, release_zero)
+    sc.out_enable(3, "output 0 released: fullest first, then round-robin")
+    for output in (1, 0):
+        hold, sent = alone[output]
+        sc.wait_pos(0, hold)
+        sc.out_enable(1 << output, f"output {1 - output} takes no new packet")
+        sc.wait_pos(0, sent)
+        for link in range(4):
+            sc.sent(output, link, sent, 100, f"output {output} has sent link {link}'s packets on its own")
+        sc.out_enable(3, "both outputs enabled")
+    sc.wait_pos(0, discard_hold)
+    sc.out_enable(2, "output 0 takes no new packet")
+    sc.wait_pos(0, disable)
+    for link in range(4):
+        sc.bind(link, 2, 8 + link, enable=False, note=f"link {link} context 2 disabled while its packets wait")
+    sc.wait_pos(0, discard_release)
+    sc.out_enable(3, "output 0 released, the heads of context 2 are discarded")
+
+    sc.wait_pos(0, quiet)
+    for link in range(4):
+        sc.read(PKT_DISCARDED + link, Lazy(lambda link=link: sc.discarded[link]), 0xFFFF, f"PKT_DISCARDED_{link}")
+        sc.read(link_register(link, "PKT_OVERFLOW"), Lazy(lambda link=link: sc.dropped[link]), 0xFFFF,
+                f"link {link} PKT_OVERFLOW")
+        sc.counter(link, "PKT_UNBOUND", snap="before resets")
+    assert sc.cursor <= datapath_reset
+    sc.wait_pos(0, datapath_reset)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset")
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "datapath held, every FIFO empty")
+    for link in range(4):
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW cleared")
+        sc.read(PKT_DISCARDED + link, Lazy(lambda link=link: sc.discarded[link]), 0xFFFF,
+                f"PKT_DISCARDED_{link} kept")
+    sc.write(RESET_CONTROL, 0, "datapath reset released")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+    assert sc.cursor <= link_reset
+    sc.wait_pos(0, link_reset)
+    sc.write(RESET_CONTROL, 0x00F, "every link reset")
+    sc.poll(RESET_STATUS, 0x00F, 0x10F, 20, "every link held, FIFOs empty")
+    for link in range(4):
+        sc.read(PKT_DISCARDED + link, Lazy(lambda link=link: sc.discarded[link]), 0xFFFF,
+                f"PKT_DISCARDED_{link} kept")
+    sc.write(RESET_CONTROL, 0, "link resets released")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+    assert sc.cursor <= release
+
+    for number, (start, end) in enumerate(cuts):
+        assert sc.cursor <= start
+        sc.wait_pos(0, start)
+        sc.op("WAIT_OUT_HDR", 1, 10, note="the line of link 2 is being sent")
+        sc.wait_ns(35 * number + 10)
+        sc.cursor = end + 60
+        sc.write(RESET_CONTROL, 0x100, "datapath reset")
+        sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "datapath held, every FIFO empty")
+        sc.op("CHECK_QUIET", 0, note="output 0 packet cut, valid low")
+        sc.op("CHECK_QUIET", 1, note="output 1 packet cut, valid low")
+        sc.write(RESET_CONTROL, 0, "datapath reset released")
+        sc.read(RESET_STATUS, 0, 0x10F, "released")
+
+    sc.drain()
+    for link in range(4):
+        sc.op("CHECK_LATENCY", link, 1, 25, 16, note=f"link {link} frame start: 25 link cycles and 16 core cycles")
+        sc.op("CHECK_LATENCY", link, 2, 25 + 80, 16, note=f"link {link} line: 105 link cycles and 16 core cycles")
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW")
+        sc.counter(link, "PKT_UNBOUND")
+    sc.read(OUT_ENABLE, 3, note="both outputs enabled")
+    sc.end()
+    return sc
+
+
+def held_pins():
+    sc = Scenario("held_pins", 13)
+    sc.start()
+    standard_routes(sc)
+    # every link sends flagged bytes while it is held and its registers are read, and clean ones from well before
+    # the release
+    hold = max(sc.cursor + 300, 3000)
+    release = hold + 2 * SPI_RECORDS + 4 * SPI_RECORDS + 600
+    for link in range(4):
+        tx = sc.tx[link]
+        sc.idle_until(link, hold + 200)
+        first = _block_start(tx)
+        for block in range(first, first + (release - hold - 600) // 9):
+            for byte in range(9):
+                tx.flag(block, byte)
+        sc.idle_until(link, release + LOCK_RECORDS + 2000)
+    sc.window(range(4), hold - 100, release + LOCK_RECORDS + 300, "link")
+    sc.render()
+
+    sc.wait_pos(0, hold)
+    sc.write(RESET_CONTROL, 0x00F, "every link reset")
+    sc.poll(RESET_STATUS, 0x00F, 0x10F, 20, "every link held")
+    for link in range(4):
+        sc.read(link_register(link, "BYTE_ERRORS"), 0, 0xFFFF, f"link {link} BYTE_ERRORS cleared, pins flagged")
+    sc.wait_pos(0, release)
+    sc.write(RESET_CONTROL, 0, "link resets released, pins clean")
+    sc.wait_pos(0, release + LOCK_RECORDS + 1000)
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 1, f"link {link} locked")
+        sc.read(link_register(link, "BYTE_ERRORS"), 0, 0xFFFF,
+                f"link {link} BYTE_ERRORS, no flagged byte since the release")
+    sc.end()
+    return sc
+
+
 SCENARIOS = {
     "full_load": full_load, "partial_load": partial_load, "idle": idle, "remap": remap,
     "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
-    "mbist": mbist,
+    "mbist": mbist, "counters": counters, "scheduler": scheduler, "held_pins": held_pins,
 }
+
+# cases that run on in another case's bench run, after it
+HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets"}
 
 
 def summary(scenario, outputs):
@@ -1083,11 +1609,14 @@ def summary(scenario, outputs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tests", nargs="*", help="runs to write; all by default")
+    parser.add_argument("tests", nargs="*", help="cases to write; all by default")
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     args = parser.parse_args()
     for name in args.tests or SCENARIOS:
         scenario = SCENARIOS[name]()
+        for case, host in HOSTS.items():
+            if host == name:
+                scenario.continue_with(case)
         scenario.run_model()
         outputs = write_files(scenario, args.out)
         print(summary(scenario, outputs))

@@ -17,7 +17,9 @@ module link_capture (
   logic       fall_ctl;
 
   // Pad-side flops
-  // Only the rising-edge control flop is reset, so that no byte enters the stream before the pins are sampled.
+  // Only the rising-edge control flop is reset, so that no byte enters the stream before the pins are sampled. It is
+  // also cleared under hold, because the root gate may stop with a held sample in it, which the first edge after the
+  // release would otherwise take as a byte.
   always_ff @(posedge clk) begin
     rise_data <= pin_data;
   end
@@ -26,7 +28,7 @@ module link_capture (
     if (!rst_n) begin
       rise_ctl <= 1'b0;
     end else begin
-      rise_ctl <= pin_ctl;
+      rise_ctl <= pin_ctl & ~hold;
     end
   end
 

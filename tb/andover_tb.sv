@@ -26,6 +26,8 @@ module andover_tb;
   localparam logic [7:0] CHECK_QUIET = 8'h10;
   localparam logic [7:0] LINK_CLOCK = 8'h11;
   localparam logic [7:0] FIGURES = 8'h12;
+  localparam logic [7:0] WAIT_SENT = 8'h13;
+  localparam logic [7:0] CONTINUE = 8'h14;
   localparam logic [7:0] END = 8'hFF;
 
   real  period_ns;
@@ -57,6 +59,7 @@ module andover_tb;
 
   logic [127:0] script [0:SCRIPT_DEPTH-1];
   string        test;
+  string        part;
   int           errors;
   int           edges_at_mark [2];
 
@@ -162,9 +165,13 @@ module andover_tb;
     return output_number == 0 ? u_out0.last_vc : u_out1.last_vc;
   endfunction
 
+  function automatic int output_taken(input int output_number, input int link);
+    return output_number == 0 ? u_out0.head[link] : u_out1.head[link];
+  endfunction
+
   function automatic void fail(input int step, input string text);
     errors++;
-    $error("step %0d at %0t: %s", step, $realtime, text);
+    $error("%s step %0d at %0t: %s", part, step, $realtime, text);
   endfunction
 
   // script steps
@@ -196,6 +203,19 @@ module andover_tb;
     end
     if (!found) begin
       fail(step, $sformatf("no packet with VC %0d started on output %0d", vc, output_number));
+    end
+  endtask
+
+  task automatic wait_sent(input int step, input int output_number, input int link, input int count,
+                          input int timeout_us);
+    realtime deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (output_taken(output_number, link) < count && $realtime < deadline) begin
+      #(100.0);
+    end
+    if (output_taken(output_number, link) < count) begin
+      fail(step, $sformatf("output %0d has sent %0d of the first %0d expected packets of link %0d after %0d us",
+                           output_number, output_taken(output_number, link), count, link, timeout_us));
     end
   endtask
 
@@ -286,6 +306,52 @@ module andover_tb;
     end
   endtask
 
+  task automatic load_script(input string name);
+    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
+      script[i] = {END, 120'h0};
+    end
+    $readmemh($sformatf("tests/cases/%s/script.hex", name), script);
+    if (script[0][127:120] == END) begin
+      fail(-1, $sformatf("no script for %s", name));
+    end
+  endtask
+
+  function automatic string unpack_name(input logic [119:0] packed_name);
+    string name;
+    name = "";
+    for (int k = 14; k >= 0; k--) begin
+      if (packed_name[8 * k +: 8] != 8'h00) begin
+        name = $sformatf("%s%c", name, packed_name[8 * k +: 8]);
+      end
+    end
+    return name;
+  endfunction
+
+  function automatic void part_summary();
+    $display("%s: %0d and %0d packets in %0d and %0d clock cycles on outputs 0 and 1, %0d optional ones not sent",
+             part, u_out0.packets, u_out1.packets, u_out0.rises, u_out1.rises, u_out0.skipped + u_out1.skipped);
+  endfunction
+
+  // The next part of the run starts from a chip reset with its own link streams, expected packets and script
+  task automatic next_part(input string name);
+    u_out0.finish();
+    u_out1.finish();
+    part_summary();
+    rst_n = 1'b0;
+    link_running = 1'b1;
+    part = name;
+    u_link0.load(part);
+    u_link1.load(part);
+    u_link2.load(part);
+    u_link3.load(part);
+    u_out0.load(part);
+    u_out1.load(part);
+    load_script(part);
+    #(990.0);
+    rst_n = 1'b1;
+    #(1000.0);
+  endtask
+
   task automatic run_script();
     for (int step = 0; step < SCRIPT_DEPTH; step++) begin
       logic [7:0] op;
@@ -353,6 +419,11 @@ module andover_tb;
         end
         LINK_CLOCK: link_running = a[0];
         FIGURES: figures(step);
+        WAIT_SENT: wait_sent(step, int'(a), int'(b), int'(c), int'(d));
+        CONTINUE: begin
+          next_part(unpack_name({a, b, c, d}));
+          step = -1;
+        end
         END: return;
         default: begin
           fail(step, $sformatf("unknown script operation 0x%02x", op));
@@ -367,8 +438,8 @@ module andover_tb;
     u_out0.finish();
     u_out1.finish();
     total = errors + u_spi.errors + u_out0.errors + u_out1.errors;
-    $display("%s: %0d and %0d packets in %0d and %0d clock cycles on outputs 0 and 1, %0d optional ones not sent, %0d errors",
-             test, u_out0.packets, u_out1.packets, u_out0.rises, u_out1.rises, u_out0.skipped + u_out1.skipped, total);
+    part_summary();
+    $display("%s: %0d errors", test, total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -386,13 +457,8 @@ module andover_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "full_load";
     end
-    for (int i = 0; i < SCRIPT_DEPTH; i++) begin
-      script[i] = {END, 120'h0};
-    end
-    $readmemh($sformatf("tests/cases/%s/script.hex", test), script);
-    if (script[0][127:120] == END) begin
-      fail(-1, $sformatf("no script for run %s", test));
-    end
+    part = test;
+    load_script(part);
     #(10.0);
     rst_n = 1'b0;
     #(990.0);

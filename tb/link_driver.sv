@@ -3,7 +3,7 @@
 
 module link_driver #(
   parameter int INDEX = 0,
-  parameter int DEPTH = 65536
+  parameter int DEPTH = 262144
 ) (
   input  logic       link_clk,
   output logic [3:0] data,
@@ -22,21 +22,28 @@ module link_driver #(
   realtime     mark_time [1:64];
   logic [15:0] junk;
 
-  initial begin
-    string test;
-    string path;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "full_load";
-    end
-    path = $sformatf("tests/cases/%s/link%0d.hex", test, INDEX);
+  // Also called between the parts of a run, with the link stopped
+  task automatic load(input string test);
     for (int i = 0; i < DEPTH; i++) begin
       stream[i] = 12'h800;
     end
-    $readmemh(path, stream);
+    $readmemh($sformatf("tests/cases/%s/link%0d.hex", test, INDEX), stream);
     length = 0;
     while (length < DEPTH && !stream[length][11]) begin
       length++;
     end
+    position = 0;
+    running = 1'b0;
+    pause_at = -1;
+    marks = 0;
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "full_load";
+    end
+    load(test);
   end
 
   // Inputs change a quarter period after each edge, with the low nibble and
@@ -45,10 +52,6 @@ module link_driver #(
     logic [11:0] record;
     data = 4'h0;
     ctl = 1'b0;
-    position = 0;
-    running = 1'b0;
-    pause_at = -1;
-    marks = 0;
     junk = 16'hACE1 ^ 16'(INDEX * 977);
     forever begin
       @(negedge link_clk);

@@ -56,23 +56,13 @@ module output_monitor #(
   realtime last_rise;
   realtime last_fall;
 
-  initial begin
-    string test;
-    string path;
+  // Expected packets of one part of a run; errors and messages count over the whole run
+  task automatic load(input string test);
     int word;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "full_load";
-    end
-    if (!$value$plusargs("period_ns=%f", period)) begin
-      period = 10.0;
-    end
-    path = $sformatf("tests/cases/%s/out%0d.hex", test, INDEX);
     for (int i = 0; i < DEPTH; i++) begin
       expected[i] = 32'hE000_0000;
     end
-    $readmemh(path, expected);
-    errors = 0;
-    messages = 0;
+    $readmemh($sformatf("tests/cases/%s/out%0d.hex", test, INDEX), expected);
     pending_required = 0;
     for (int link = 0; link < 4; link++) begin
       entry_count[link] = 0;
@@ -107,6 +97,19 @@ module output_monitor #(
     sample_index = 0;
     last_rise = -1.0;
     last_fall = -1.0;
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "full_load";
+    end
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 10.0;
+    end
+    errors = 0;
+    messages = 0;
+    load(test);
   end
 
   function automatic void fail(input string text);
