@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Cut a window out of a VCD file, starting it with every signal's value at the window's start."""
+
+import argparse
+import re
+import sys
+
+UNITS = {"s": 1e15, "ms": 1e12, "us": 1e9, "ns": 1e6, "ps": 1e3, "fs": 1.0}
+
+
+def fail(message):
+    print(f"vcd_window: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_header(source):
+    lines = []
+    for line in source:
+        lines.append(line)
+        if "$enddefinitions" in line:
+            break
+    else:
+        fail("no $enddefinitions, so this is not a complete VCD header")
+    text = "".join(lines)
+    match = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", text)
+    if not match:
+        fail("no $timescale in the header")
+    femtoseconds = int(match.group(1)) * UNITS[match.group(2)]
+    return lines, femtoseconds
+
+
+def split_change(line):
+    """Return (code, line) for a value change, or None for a keyword line."""
+    if line[0] in "01xXzZ":
+        return line[1:].strip(), line
+    if line[0] in "bBrR":
+        parts = line.split()
+        if len(parts) != 2:
+            fail(f"cannot read value change '{line.strip()}'")
+        return parts[1], line
+    if line.startswith("$"):
+        return None
+    fail(f"cannot read line '{line.strip()}'")
+
+
+def cut(source, target, start, stop):
+    state = {}
+    started = False
+    time = None
+    changes = []
+
+    def write_state():
+        target.write(f"#{start}\n")
+        target.writelines(state.values())
+
+    def finish_step():
+        nonlocal started
+        if time is None or time < start:
+            for code, line in changes:
+                state[code] = line
+            return
+        if not started:
+            if time == start:
+                for code, line in changes:
+                    state[code] = line
+                write_state()
+                started = True
+                return
+            write_state()
+            started = True
+        target.write(f"#{time}\n")
+        target.writelines(line for code, line in changes)
+
+    for line in source:
+        if not line.strip():
+            continue
+        if line.startswith("#"):
+            finish_step()
+            if time is None and int(line[1:]) > start:
+                fail(f"the dump starts at time {line[1:].strip()}, after the window's start at {start}")
+            time = int(line[1:])
+            changes = []
+            if time > stop:
+                if not started:
+                    write_state()
+                target.write(f"#{stop}\n")
+                return
+            continue
+        change = split_change(line)
+        if change:
+            changes.append(change)
+    finish_step()
+    if time != stop:
+        fail(f"the dump ends at time {time}, before the window's end at {stop}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--from-ns", type=float, required=True)
+    parser.add_argument("--to-ns", type=float, required=True)
+    args = parser.parse_args()
+    if args.to_ns <= args.from_ns:
+        fail("the window must end after it starts")
+    try:
+        with open(args.source) as source, open(args.target, "w") as target:
+            header, femtoseconds = read_header(source)
+            target.writelines(header)
+            start = round(args.from_ns * 1e6 / femtoseconds)
+            stop = round(args.to_ns * 1e6 / femtoseconds)
+            cut(source, target, start, stop)
+    except OSError as error:
+        fail(str(error))
+    print(f"vcd_window: {args.target} holds {args.from_ns:g} to {args.to_ns:g} ns")
+
+
+if __name__ == "__main__":
+    main()
