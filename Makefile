@@ -10,6 +10,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 NUM_CORES ?= 4
+DIE_SIDE := $(shell sed -n 's/^set die_side //p' flow/settings.tcl)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/andover
 ORFS_WORK := $(BUILD)/orfs
@@ -25,15 +26,24 @@ export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export DONT_USE_CELLS += sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
 
 # Timing-driven placement; about a minute more, which CI can afford
 PLACE_TIMING_DRIVEN ?= 1
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-sdc clean FORCE model bench ci
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-sdc clean FORCE model bench ci \
+  scan cts route final gds layout signoff
 
 synth: $(BUILD)/synth/andover_chip.v
 floorplan: $(BUILD)/2_4_pdn.odb
 place: $(BUILD)/3_place.odb
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/final/andover_chip.odb
+gds: $(BUILD)/final/andover_chip.gds
+layout: $(BUILD)/final/andover_chip.gds $(BUILD)/final/andover_chip.odb
 
 # A stage reruns when the content of its inputs changes: each keeps a digest of them, rewritten
 # only when it differs
@@ -45,6 +55,15 @@ INPUTS_2_3_pads = flow/pads.tcl $(STAGE_INPUTS) $(BUILD)/2_2_macros.odb
 INPUTS_2_4_pdn = flow/pdn.tcl $(STAGE_INPUTS) $(BUILD)/2_3_pads.odb
 INPUTS_3_place = flow/place.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/2_4_pdn.odb
 SETTINGS_3_place = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+INPUTS_3_scan = flow/scan.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_place.odb
+INPUTS_4_cts = flow/cts.tcl flow/timing.tcl scripts/clock_tree_report.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_scan.odb
+INPUTS_4_2_shift = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_cts.odb
+INPUTS_4_3_capture = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_2_shift.odb
+INPUTS_5_1_grt = flow/global_route.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_3_capture.odb
+INPUTS_5_2_route = flow/detail_route.tcl $(STAGE_INPUTS) $(BUILD)/5_1_grt.odb
+INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_2_route.odb
+INPUTS_6_gds = flow/gds.py $(BUILD)/final/andover_chip.def
+SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 
 $(BUILD)/%.digest: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -86,6 +105,70 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.digest
 	PREVIOUS_DB=$(BUILD)/2_4_pdn.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
 	  STAGE_REPORT=$(BUILD)/reports/3_place_timing.rpt STAGE_IMAGE=$(BUILD)/3_place.png \
 	  PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(call OPENROAD_STAGE,3_place,place)
+
+# Scan chains, stitched by location
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.digest
+	PREVIOUS_DB=$(BUILD)/3_place.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	  STAGE_REPORT=$(BUILD)/reports/scan_chains.rpt $(call OPENROAD_STAGE,3_scan,scan)
+
+# Clock trees, then setup and hold repair with the propagated clocks
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.digest
+	PREVIOUS_DB=$(BUILD)/3_scan.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ BUILD_DIR=$(BUILD) \
+	  STAGE_REPORT=$(BUILD)/reports/clock_tree.rpt $(call OPENROAD_STAGE,4_cts,cts)
+
+# Hold in the scan modes, on top of the functional repair
+$(BUILD)/4_2_shift.odb: $(BUILD)/4_2_shift.digest
+	PREVIOUS_DB=$(BUILD)/4_cts.odb SDC_FILE=constraints/shift.sdc STAGE_DB=$@ \
+	  $(call OPENROAD_STAGE,4_2_shift,test_hold)
+
+$(BUILD)/4_3_capture.odb: $(BUILD)/4_3_capture.digest
+	PREVIOUS_DB=$(BUILD)/4_2_shift.odb SDC_FILE=constraints/capture.sdc STAGE_DB=$@ \
+	  $(call OPENROAD_STAGE,4_3_capture,test_hold)
+
+# Global route, antenna diodes and fill cells, then detailed route
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.digest
+	PREVIOUS_DB=$(BUILD)/4_3_capture.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	  STAGE_REPORT=$(BUILD)/reports/5_1_congestion.rpt $(call OPENROAD_STAGE,5_1_grt,global_route)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.digest
+	PREVIOUS_DB=$(BUILD)/5_1_grt.odb STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_2_route_drc.rpt \
+	  $(call OPENROAD_STAGE,5_2_route,detail_route)
+
+# Final database, DEF and netlist
+$(BUILD)/final/andover_chip.odb: $(BUILD)/6_final.digest
+	mkdir -p $(@D)
+	PREVIOUS_DB=$(BUILD)/5_2_route.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	  STAGE_DEF=$(BUILD)/final/andover_chip.def STAGE_REPORT=$(BUILD)/reports/6_final_timing.rpt \
+	  STAGE_IMAGE=$(BUILD)/final/andover_chip.png $(call OPENROAD_STAGE,6_final,final)
+
+$(BUILD)/final/andover_chip.def $(BUILD)/final/andover_chip.png: $(BUILD)/final/andover_chip.odb
+
+# GDS: cells streamed as instances, then the seal ring and metal fill in the top cell. The fill script fills
+# only inside a seal ring; its Activ and GatPoly step takes hours on this die, so it is left out.
+KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout QT_QPA_PLATFORM=offscreen
+$(BUILD)/final/andover_chip.gds: $(BUILD)/6_gds.digest
+	QT_QPA_PLATFORM=offscreen /usr/bin/time -f "6_stream: %e s, %M kB" klayout -zz \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd design_name=andover_chip \
+	  -rd in_def=$(BUILD)/final/andover_chip.def -rd out_file=$(BUILD)/final/streamed.gds \
+	  -rd in_files="$(GDS_FILES)" -r flow/gds.py > $(BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+	$(KLAYOUT_KIT) /usr/bin/time -f "6_seal: %e s, %M kB" klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/sealring.py \
+	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(BUILD)/final/streamed.gds \
+	  -rd output=$(BUILD)/final/sealed.gds >> $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+	$(KLAYOUT_KIT) /usr/bin/time -f "6_fill: %e s, %M kB" klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
+	  -rd output_file=$@.tmp.gds -rd no_activ $(BUILD)/final/sealed.gds >> $(BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+	mv $@.tmp.gds $@
+	grep -h "^6_" $(BUILD)/logs/6_gds.log
+
+# Whole build from the sources, then sign-off and the project's own checks
+-include scripts/checks.mk
+OWN_CHECKS := $(if $(wildcard scripts/checks.mk),power-check gating-check sram-idle-check reset-x-check utilization)
+signoff: layout
+	signoff run signoff/andover.toml -j $(NUM_CORES)
+	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS))
 
 # Floorplan and scan targets on the placed chip
 check-floorplan: $(BUILD)/3_place.odb

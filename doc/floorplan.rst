@@ -191,5 +191,86 @@ supply rails stop below TopMetal2. All pads share the core and I/O supply rails 
 VSS pads feed the ring through those rails. The north and south pads have no strap of their own. IOVDD and IOVSS
 exist only in the pad ring.
 
+Scan chains
+-----------
+
+The flops are swapped to scan flops at the floorplan and stitched after placement, by location, into eight
+chains of equal length. With the current RTL there are 7,536 flops (1,731 on the ``core_clk`` tree, 5,710 on the
+``link_clk`` tree and 95 on the ``spi_sclk`` tree), so each chain holds 942.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan input
+     - Scan output
+     - Contents
+   * - 0 to 3
+     - ``link0_data[3:0]``
+     - ``out0_data[3:0]``
+     - receivers 0 and 1 and their FIFO write sides, then ``core_clk`` flops of the upper half of the core
+   * - 4 to 7
+     - ``link2_data[3:0]``
+     - ``out1_data[3:0]``
+     - receivers 2 and 3 and their FIFO write sides, then ``core_clk`` flops of the lower half
+
+Each chain starts with the falling-edge capture flops of its receivers, runs through its ``link_clk`` flops in the
+order of a Hilbert curve over the core, and ends with its share of the ``core_clk`` flops, ordered the same way
+and oriented towards its output pad. Chain 0 also carries the SPI slave, between two halves of its ``core_clk``
+flops, so that in operation every scan path between trees is a bounded ``core_clk`` crossing. The scan input is
+the input pad's core-side net, and the scan output reaches its pad through an ``sg13g2_mux2_1`` that ``test_mode``
+selects. The shift enable at every flop is the ``scan_en AND test_mode`` gate that the floorplan stage adds.
+
+Where a chain passes from one tree to another on the same edge, it goes through an ``sg13g2_dllrq_1`` lockup latch
+with ``RESET_B`` tied high and ``GATE_N`` on the launching flop's clock. The latch holds the old bit until the
+launching clock falls, so the later tree still captures it. A rising-edge flop that feeds a falling-edge flop in
+another tree needs no latch, since the half period gives the same margin, and a latch there would race the
+capture. The current chains have nine latches: one from ``link_clk`` to ``core_clk`` in every chain, and one from
+``spi_sclk`` to ``core_clk`` in chain 0. No chain and no tree's part of a chain ends on the first stage of a
+synchronizer. The stage writes the order of every chain, scan input first, to ``scan_chains.rpt`` in the build's
+reports.
+
+Clock trees
+-----------
+
+Before the trees are built, the ``link_clk`` and ``spi_sclk`` test muxes are moved beside their pads, and every
+root gate (a ``clock_gate`` whose clock is the tree's root) beside its root: the ``core_clk`` pad or the mux. The
+gate cell is weak and its branch can lie 2 mm away, so each root gate drives its branch through an
+``sg13g2_buf_16`` beside it. Without that buffer a read-side gate took 1.5 ns into its long wire. The trees use ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``_8`` below it, with leaf clusters of at most
+eight sinks, because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 100 um on long runs.
+
+The forwarded clocks do not leave from the builders' gates. Each ``outM_clk`` pad takes its clock from the tree leaf
+that clocks the builder's ``out_valid`` register, so clock and data share the whole tree and differ only by the
+register, the scan mux and the wire to their pads. The output pads switch faster falling than rising, so falling
+data can still overtake the clock's rising edge, by up to 0.36 ns at the fast corner. Two ``sg13g2_dlygate4sd3_1``
+ahead of each data and valid pad give hold its margin, since setup at the pins has almost 4 ns to spare.
+
+``spi_miso`` has 7 ns from the falling edge of ``spi_sclk`` for the input pad (1.1 ns at the slow corner), the
+test mux (0.6 ns), the frame gate, the flop and the 30 mA output pad (4.5 ns), which leaves nothing for a
+balanced tree. Its flop and clock inverter are placed beside the frame gate, and the inverter takes the gate's
+output straight. The flop therefore clocks about 0.9 ns before the rest of the SPI slave, which is harmless, since
+it captures on the falling edge.
+
+After the trees the constraints are read again with ``clock_tree_built`` set, the clocks are propagated, and setup
+and hold are repaired at the slow and fast corners together, with a hold margin of 0.05 ns. The outputs' hold is
+left out of that repair, because in a session with both corners a forwarded clock takes the slow corner's latency
+against fast data. Sign-off times them one corner at a time. ``clock_tree.rpt`` in the build's reports gives the
+insertion delay and skew of every tree and every gated branch.
+
+Routing and fill
+----------------
+
 Signals route on Metal2 to Metal5, with Metal1 only for cell pins. The tracks on Metal1 to Metal5 follow the cells'
-grid, 0.48 um across and 0.42 um up.
+grid, 0.48 um across and 0.42 um up. Global routing reduces the capacity of Metal2 by 65%, Metal3 by 50% and the
+layers above by 15%, which keeps pin access on Metal2 free.
+
+The SRAMs' LEF has no antenna values, so neither the router nor the antenna check can judge a net that crosses a
+macro's edge. Before global routing each driven SRAM input therefore gets an ``sg13g2_antennanp`` diode beside its
+pin, and each gate that an SRAM output drives gets one beside it, 1,168 in all (inputs held by tie cells need
+none). The router's own antenna repair adds diodes after global routing where a net breaks the ratio with a margin
+of 20%. Plain fill cells follow before detailed routing, since the kit's decap cells break the Metal1 spacing rule
+M1.b.
+
+The GDS is streamed by KLayout with the kit's cells as instances. The kit's seal ring and its Metal1 to TopMetal2
+fill are then added in the design's top cell. Its Activ and GatPoly fill is left out, because on this die it runs
+for hours.
