@@ -185,7 +185,7 @@ Parser rules
 Contexts
 ~~~~~~~~
 
-Each link has ``VC_CONTEXTS`` contexts (eight in this chip). Context c is bound by ``CTX_BIND[c]`` to one virtual channel
+Each link has ``VC_CONTEXTS`` contexts (four in this chip). Context c is bound by ``CTX_BIND[c]`` to one virtual channel
 number and enabled there. If two enabled contexts name one channel, the lower-numbered context takes it. Each context
 keeps:
 

@@ -273,6 +273,9 @@ class LinkTx:
 
 # Link receiver
 
+VC_CONTEXTS = 4
+
+
 class Context:
     def __init__(self):
         self.bind = 0
@@ -333,7 +336,7 @@ class LinkRx:
     and ("snap", key) keeps a copy of the counters and context state in `snapshots`.
     """
 
-    def __init__(self, link, contexts=8):
+    def __init__(self, link, contexts=VC_CONTEXTS):
         self.link = link
         self.contexts = [Context() for _ in range(contexts)]
         self.counters = dict.fromkeys(COUNTERS, 0)

@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from andover_model import (  # noqa: E402
-    COUNTERS, FIFO_WORDS, SYNC, LinkRx, LinkTx, admit, avoid_sync_in_crc, crc16, decode_header, header_bytes,
-    output_packet, pixel_payload, schedule_order,
+    COUNTERS, FIFO_WORDS, SYNC, VC_CONTEXTS, LinkRx, LinkTx, admit, avoid_sync_in_crc, crc16, decode_header,
+    header_bytes, output_packet, pixel_payload, schedule_order,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -69,7 +69,7 @@ class Lazy:
 class Scenario:
     """One bench run: four link streams, the script, and the model's expected outputs."""
 
-    def __init__(self, name, seed, contexts=8):
+    def __init__(self, name, seed, contexts=VC_CONTEXTS):
         self.name = name
         self.tx = [LinkTx(seed * 16 + link) for link in range(4)]
         self.contexts = contexts
@@ -542,21 +542,21 @@ def remap():
 
     # channels above 3 on both outputs
     routes = {
-        0: [(4, 8, 0, 15)],
+        0: [(3, 8, 0, 15)],
         1: [(0, 9, 0, 14), (3, 4, 1, 7)],
-        2: [(5, 15, 1, 8), (1, 6, 0, 11)],
-        3: [(7, 12, 0, 5), (2, 10, 1, 13)],
+        2: [(2, 15, 1, 8), (1, 6, 0, 11)],
+        3: [(3, 12, 0, 5), (2, 10, 1, 13)],
     }
     for link, entries in routes.items():
         for ctx, vc, output, new_vc in entries:
             sc.bind(link, ctx, vc)
             sc.remap(link, ctx, output, new_vc)
     phase_b = max(sc.cursor + 300, latency_end + 300)
-    # the scheduling case: channel 11 of every link to output 0
-    order_vcs = {0: 1, 1: 2, 2: 3, 3: 9}
-    for link, new_vc in order_vcs.items():
-        sc.bind(link, 6, 11)
-        sc.remap(link, 6, 0, new_vc)
+    # the scheduling case: channel 11 of every link to output 0, on a different context of each link
+    order_routes = {0: (2, 1), 1: (1, 2), 2: (3, 3), 3: (0, 9)}
+    for link, (ctx, new_vc) in order_routes.items():
+        sc.bind(link, ctx, 11)
+        sc.remap(link, ctx, 0, new_vc)
     config_end = sc.cursor
     for link, entries in routes.items():
         sc.idle_until(link, phase_b + 29 * link)
@@ -809,65 +809,67 @@ def overflow():
 def contexts():
     sc = Scenario("contexts", 7)
     sc.start()
-    binds = {0: 3, 1: 5, 2: 7, 3: 0, 4: 9, 5: 12, 6: 7, 7: 15}
+    # Context 3 names the channel of context 1, so it takes channel 5 only once context 1 is disabled
+    binds = {0: 3, 1: 5, 2: 9, 3: 5}
     for ctx, vc in binds.items():
         sc.bind(0, ctx, vc)
-    for ctx in range(8):
+    for ctx in range(VC_CONTEXTS):
         sc.remap(0, ctx, ctx % 2, 15 - ctx)
+    last = VC_CONTEXTS - 1
     sc.bind(1, 0, 2)
     sc.remap(1, 0, 1, 4)
-    sc.bind(1, 7, 11)
-    sc.remap(1, 7, 0, 10)
+    sc.bind(1, last, 11)
+    sc.remap(1, last, 0, 10)
     begin = sc.cursor + 300
     wc = 160
-    active = [3, 5, 7, 0, 9, 12, 15]
-    unbound = [1, 14, 10]
+    active = [3, 5, 9]
+    unbound = [1, 14, 10, 0, 12]
 
-    # round one: frames on every channel, some with CRC and word count errors
+    # round one: frames on more channels than there are contexts, some lines with CRC and word count errors
     sc.idle_until(0, begin)
     for number, vc in enumerate(active + unbound):
         sc.short(0, vc, FRAME_START, 0x30 + number)
     for round_number in range(3):
-        for vc in active + unbound[:2]:
-            crc_error = (vc, round_number) in ((3, 1), (3, 2), (0, 0))
-            length = 120 if (vc, round_number) in ((12, 2), (12, 1), (7, 2)) else wc
+        for vc in active + unbound[:3]:
+            crc_error = (vc, round_number) in ((3, 1), (3, 2), (5, 0))
+            length = 120 if (vc, round_number) in ((9, 2), (9, 1), (5, 2)) else wc
             sc.line(0, vc, length, crc_error=crc_error)
     for vc in active:
         sc.short(0, vc, FRAME_END, 0x99)
     sc.tx[0].idle(64)
     disable_at = sc.record_estimate(0, len(sc.tx[0].data)) + 1200
-    # round two: channel 5 disabled in mid-traffic while the others keep flowing
+    # round two: context 1 disabled in mid-traffic while the others keep flowing
     sc.idle_until(0, disable_at - 900)
-    for vc in (3, 7, 0):
+    for vc in (3, 9, 12):
         sc.line(0, vc, wc)
     gap_end = disable_at + SPI_RECORDS + 700
-    for vc in (12, 15, 3):
+    for vc in (9, 3, 9):
         sc.idle_until(0, sc.record_estimate(0, len(sc.tx[0].data)) + 200)
         sc.line(0, vc, wc)
     sc.idle_until(0, gap_end)
-    for vc in (5, 3, 5, 9, 7):
+    for vc in (5, 3, 5, 9, 12):
         sc.line(0, vc, wc)
     sc.tx[0].idle(64)
-    # round three: output 0 held, channel 9 disabled while its lines wait at the head
+    # round three: output 0 held, context 2 disabled while its lines wait at the head
     hold = sc.record_estimate(0, len(sc.tx[0].data)) + 600
     sc.idle_until(0, hold + SPI_RECORDS + 200)
-    for vc in (9, 3, 12, 9, 0):
+    for vc in (9, 3, 5, 9, 12):
         sc.line(0, vc, wc, note="while output 0 is held")
     sc.tx[0].idle(64)
     disable9 = sc.record_estimate(0, len(sc.tx[0].data)) + 300
     release = disable9 + SPI_RECORDS + 500
     sc.idle_until(0, release + SPI_RECORDS + 900)
-    # round four: a new frame on channel 7, channel 9 now unbound
-    sc.short(0, 7, FRAME_START, 0x77)
-    for vc in (7, 9, 7, 3, 1):
+    # round four: a new frame on channel 5, now in context 3, and channel 9 unbound
+    sc.short(0, 5, FRAME_START, 0x77)
+    for vc in (5, 9, 5, 3, 1):
         sc.line(0, vc, wc)
-    sc.short(0, 7, FRAME_END, 0x77)
+    sc.short(0, 5, FRAME_END, 0x77)
     # word counts that leave the last FIFO word partly filled
     for length in (0, 1, 2, 3, 161, 162, 163):
-        sc.line(0, 15, length)
+        sc.line(0, 5, length)
     sc.tx[0].idle(64)
 
-    # link 1: two contexts flowing throughout
+    # link 1: its first and last contexts flowing throughout
     sc.idle_until(1, begin + 71)
     sc.short(1, 2, FRAME_START, 0x51)
     sc.short(1, 11, FRAME_START, 0x52)
@@ -881,21 +883,25 @@ def contexts():
     sc.render()
 
     sc.wait_pos(0, disable_at)
-    sc.bind(0, 1, 5, enable=False, note="context 1 disabled in mid-traffic")
+    sc.bind(0, 1, 5, enable=False, note="context 1 disabled in mid-traffic, context 3 takes channel 5")
     sc.wait_pos(0, hold)
     sc.out_enable(2, "output 0 takes no new packet")
     sc.wait_pos(0, disable9)
-    sc.bind(0, 4, 9, enable=False, note="context 4 disabled while its lines wait")
+    sc.bind(0, 2, 9, enable=False, note="context 2 disabled while its lines wait")
     sc.wait_pos(0, release)
     sc.out_enable(3, "output 0 released")
     sc.drain()
     sc.counters(0, ("HDR_CORRECTED", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
     sc.read(PKT_DISCARDED, Lazy(lambda: sc.discarded[0]), 0xFFFF, "PKT_DISCARDED_0")
     sc.read(PKT_DISCARDED + 1, 0, 0xFFFF, "PKT_DISCARDED_1")
-    for ctx in range(8):
+    for ctx in range(VC_CONTEXTS):
         sc.context_state(0, ctx)
+    # Every context of link 0 now holds frame state and errors, so an offset that aliases onto one reads non-zero
+    for ctx in sorted({*range(VC_CONTEXTS, min(2 * VC_CONTEXTS, 16)), 8, 15} - set(range(VC_CONTEXTS))):
+        for name in ("CTX_FRAME", "CTX_ERRORS"):
+            sc.read(link_register(0, name, ctx), 0, note=f"link 0 {name}[{ctx}], beyond the contexts")
     sc.context_state(1, 0)
-    sc.context_state(1, 7)
+    sc.context_state(1, last)
     sc.counter(1, "PKT_UNBOUND")
     sc.end()
     return sc
@@ -1015,7 +1021,7 @@ def spi():
     sc.poll(RESET_STATUS, 0, 0xFFFFFFFF, 20, "released")
     values = {}
     for link in range(4):
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             bind = ((ctx + 5 * link) % 16) << 4 | (ctx + link) % 2
             remap = ((15 - ctx - 3 * link) % 16) << 4 | (ctx // 2 + link) % 2
             values[link_register(link, "CTX_BIND", ctx)] = bind
@@ -1038,17 +1044,21 @@ def spi():
     sc.read(link_register(0, "CTX_BIND", 0), values[link_register(0, "CTX_BIND", 0)], note="CTX_BIND unchanged")
 
     # context offsets beyond the last context, which must not alias onto the low ones
-    for link in range(4):
-        high = 8 + 7 * (link % 2)
-        for name in ("CTX_BIND", "REMAP"):
-            sc.write(link_register(link, name, high), 0xFFFFFFFF, f"link {link} {name}[{high}], beyond the contexts")
-    for link in range(4):
-        high = 8 + 7 * (link % 2)
-        for name in ("CTX_BIND", "REMAP", "CTX_FRAME", "CTX_ERRORS"):
-            sc.read(link_register(link, name, high), 0, note=f"link {link} {name}[{high}] reads 0")
-        for name in ("CTX_BIND", "REMAP"):
-            address = link_register(link, name, high - 8)
-            sc.read(address, values[address], note=f"link {link} {name}[{high - 8}] unchanged")
+    beyond = {link: [high for high in (VC_CONTEXTS + link, 8 + 7 * (link % 2)) if VC_CONTEXTS <= high < 16]
+              for link in range(4)}
+    for link, highs in beyond.items():
+        for high in highs:
+            for name in ("CTX_BIND", "REMAP"):
+                sc.write(link_register(link, name, high), 0xFFFFFFFF,
+                         f"link {link} {name}[{high}], beyond the contexts")
+    for link, highs in beyond.items():
+        for high in highs:
+            for name in ("CTX_BIND", "REMAP", "CTX_FRAME", "CTX_ERRORS"):
+                sc.read(link_register(link, name, high), 0, note=f"link {link} {name}[{high}] reads 0")
+        for ctx in range(VC_CONTEXTS):
+            for name in ("CTX_BIND", "REMAP"):
+                address = link_register(link, name, ctx)
+                sc.read(address, values[address], note=f"link {link} {name}[{ctx}] unchanged")
 
     # frame endings
     sc.write(OUT_ENABLE, 0x2, "cs raised at the falling edge after clock 64", cs_at_fall=True)
@@ -1150,10 +1160,10 @@ def _block_start(tx):
 def counters():
     sc = Scenario("counters", 11)
     sc.start()
-    channels = {link: [(3 * ctx + 5 * link + 1) % 16 for ctx in range(8)] for link in range(4)}
+    channels = {link: [(3 * ctx + 5 * link + 1) % 16 for ctx in range(VC_CONTEXTS)] for link in range(4)}
     unbound = {link: [vc for vc in range(16) if vc not in channels[link]] for link in range(4)}
     for link in range(4):
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             sc.bind(link, ctx, channels[link][ctx])
             sc.remap(link, ctx, (ctx + link) % 2, (5 * ctx + 3 * link + 2) % 16)
     begin = max(sc.cursor + 300, 3000)
@@ -1166,15 +1176,15 @@ def counters():
         tx = sc.tx[link]
         vcs = channels[link]
         sc.idle_until(link, begin + 41 * link)
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             sc.short(link, vcs[ctx], FRAME_START, 0x20 + 0x100 * link + ctx)
-        lines = [1 + (ctx + link) % 3 for ctx in range(8)]
+        lines = [1 + (ctx + link) % 3 for ctx in range(VC_CONTEXTS)]
         for number in range(3):
-            for ctx in range(8):
+            for ctx in range(VC_CONTEXTS):
                 if number >= lines[ctx]:
                     continue
                 wc = word_count(link, ctx)
-                if number == lines[ctx] - 1 and number > 0 and (3 * ctx + link) % 5 == 2:
+                if number == lines[ctx] - 1 and number > 0 and (3 * ctx + link) % 4 == 2:
                     wc += 4
                 sc.line(link, vcs[ctx], wc, crc_error=number == 0 and (ctx + link) % 4 == 1)
 
@@ -1197,14 +1207,14 @@ def counters():
         tx.idle(32)
 
         # corrected headers on a bound and an unbound channel, rejected ones, unbound packets
-        ctx = (link + 2) % 8
+        ctx = (link + 2) % VC_CONTEXTS
         for number in range(3):
             raw = _corrupt(header_bytes(vcs[ctx], 0x08 + number, 0x1200 + 0x10 * link + number),
                            [(5 * number + 9 * link) % 32])
             assert decode_header(raw)[3] == "corrected"
             sc.short(link, vcs[ctx], 0x08 + number, 0x1200 + 0x10 * link + number, header=raw,
                      note="corrected header")
-        other = (link + 3) % 8
+        other = (link + 3) % VC_CONTEXTS
         raw = _corrupt(header_bytes(vcs[other], RAW10, word_count(link, other)), [13 + link])
         sc.line(link, vcs[other], word_count(link, other), header=raw, note="line with a corrected header")
         raw = _corrupt(header_bytes(unbound[link][2], 0x0D, 0x0700 + link), [27 + link])
@@ -1218,10 +1228,10 @@ def counters():
         sc.line(link, vcs[other], word_count(link, other), note="accepted")
 
         # lines cut by valid gaps of one and three cycles, each followed by a line of the expected length
-        cut = (link + 5) % 8
+        cut = (link + 5) % VC_CONTEXTS
         sc.gapped_line(link, vcs[cut], word_count(link, cut) + 48, 8 + 8 * link, 1, note="cut by one invalid cycle")
         sc.line(link, vcs[cut], word_count(link, cut), note="first line after the cut")
-        cut = (link + 6) % 8
+        cut = (link + 4) % VC_CONTEXTS
         sc.gapped_line(link, vcs[cut], word_count(link, cut) + 40, 16, 3, note="cut by three invalid cycles")
         sc.line(link, vcs[cut], word_count(link, cut), note="first line after the cut")
         tx.idle(64)
@@ -1237,14 +1247,14 @@ def counters():
     for link in range(4):
         vcs = channels[link]
         sc.idle_until(link, second + 37 * link)
-        for ctx in range(1, 8, 2):
+        for ctx in range(1, VC_CONTEXTS, 2):
             sc.short(link, vcs[ctx], FRAME_START, 0x60 + 0x100 * link + ctx)
         for number in range(2):
-            for ctx in range(8):
+            for ctx in range(VC_CONTEXTS):
                 if number == 0 or ctx % 2:
-                    wc = word_count(link, ctx) + (4 if (ctx + 2 * link) % 7 == 3 else 0)
+                    wc = word_count(link, ctx) + (4 if (ctx + link) % 4 == 2 else 0)
                     sc.line(link, vcs[ctx], wc)
-        sc.line(link, vcs[7], 8190, note="needs 2049 words")
+        sc.line(link, vcs[-1], 8190, note="needs 2049 words")
         sc.tx[link].idle(64)
 
     # lock lost on 31 flagged blocks, a link at a time, and found again
@@ -1279,7 +1289,7 @@ def counters():
     for link in range(4):
         tx = sc.tx[link]
         vcs = channels[link]
-        ctx = (link + 1) % 8
+        ctx = (link + 1) % VC_CONTEXTS
         sc.idle_until(link, after + 29 * link)
         sc.short(link, vcs[ctx], FRAME_START, 0x70 + link)
         sc.line(link, vcs[ctx], word_count(link, ctx))
@@ -1300,7 +1310,7 @@ def counters():
     for link in range(4):
         sc.counters(link, middle_names, snap="middle")
     for link in range(4):
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             sc.context_state(link, ctx, snap="middle")
     sc.resume(middle)
 
@@ -1326,7 +1336,7 @@ def counters():
                       Lazy(lambda link=link: sc.rx_b[link].snapshots["final"]["counters"]["BLOCKS_UNCORRECTABLE"] + 31),
                       f"link {link} BLOCKS_UNCORRECTABLE, some flagged blocks fall in the hunt")
     for link in range(4):
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             sc.context_state(link, ctx, snap="final")
     for link in range(4):
         ctx = (1 - link) % 4
@@ -1340,10 +1350,10 @@ def counters():
         sc.read(link_register(link, "LINK_STATUS"), 2, 3, f"link {link} receiver held")
         for name in COUNTERS:
             sc.read(link_register(link, name), 0, 0xFFFF, f"link {link} {name} cleared")
-        for ctx in range(8):
+        for ctx in range(VC_CONTEXTS):
             sc.read(link_register(link, "CTX_FRAME", ctx), 0, note=f"link {link} CTX_FRAME[{ctx}] cleared")
             sc.read(link_register(link, "CTX_ERRORS", ctx), 0, note=f"link {link} CTX_ERRORS[{ctx}] cleared")
-        ctx = (3 * link + 2) % 8
+        ctx = (3 * link + 2) % VC_CONTEXTS
         sc.read(link_register(link, "CTX_BIND", ctx), channels[link][ctx] << 4 | 1, note="binding kept")
         sc.read(link_register(link, "REMAP", ctx), ((5 * ctx + 3 * link + 2) % 16) << 4 | (ctx + link) % 2,
                 note="remap entry kept")
@@ -1356,8 +1366,8 @@ def counters():
         sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
         sc.counters(link, [name for name in COUNTERS if name != "PKT_OVERFLOW"])
         sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW")
-        sc.context_state(link, (link + 1) % 8)
-        sc.context_state(link, (link + 2) % 8)
+        sc.context_state(link, (link + 1) % VC_CONTEXTS)
+        sc.context_state(link, (link + 2) % VC_CONTEXTS)
     sc.end()
     return sc
 

@@ -1,6 +1,6 @@
 // Chip top: the pad ring around the core
 module andover_chip #(
-  parameter int VC_CONTEXTS = 8
+  parameter int VC_CONTEXTS = 4
 ) (
   input  wire [3:0] link0_data,
   input  wire       link0_ctl,
