@@ -46,8 +46,9 @@ Link receiver
 ~~~~~~~~~~~~~
 
 The receiver captures four data bits and the control pin on both edges of ``link_clk``, so each link cycle gives one
-byte with its valid and error flags. The aligner shifts valid bytes into a window and tests one candidate block every
-nine valid bytes. Because the transmitter adds the check bits after scrambling, the receiver can align and correct the
+byte with its valid and error flags. The aligner writes valid bytes into a ring of ten byte slots, each behind its own
+clock gate, so only the slot being written is clocked. Every nine valid bytes a rotator takes the candidate block from
+the slots at the current bit offset, and its select changes only at a block strobe or a slip. Because the transmitter adds the check bits after scrambling, the receiver can align and correct the
 line bits first and descramble only corrected data. A single line error is then always corrected, where a
 descrambler ahead of the decoder would triple it. The Hsiao decoder and everything after it load only on the block
 strobe, once every nine cycles.
@@ -169,6 +170,10 @@ All buses below are named from the view of the unit that owns the file. ``N`` is
    * - ``pin_data[3:0]``, ``pin_ctl``
      - in
      - from the pads
+   * - ``pkt_header``
+     - out
+     - the parser is reading a header, high in at least the four cycles before ``pkt_start``, so the FIFO write side
+       can open its gate ahead of the header fields
    * - ``pkt_start``
      - out
      - one cycle, an accepted header of a bound context
@@ -226,6 +231,10 @@ All buses below are named from the view of the unit that owns the file. ``N`` is
    * - ``wr_commit_gray[11:0]``
      - out
      - committed pointer, Gray code, from a flop in the link domain
+   * - ``wr_awake``
+     - out
+     - the write side's gate enable, from a link-domain flop, high at every edge that moves the committed pointer and
+       at least seven link cycles before the first; it opens the read side's pointer synchronizer
    * - ``rd_ptr_gray[11:0]``
      - in
      - read pointer, Gray code, from ``line_sched``
@@ -253,12 +262,16 @@ All buses below are named from the view of the unit that owns the file. ``N`` is
    * - Port
      - Dir
      - Meaning
-   * - ``clk``, ``rd_clk[3:0]``
+   * - ``clk``
      - in
-     - scheduler gated clock, and each link's read-side gated clock
+     - the ungated core clock, which the scheduler's own gates take
+   * - ``rd_clk[3:0]``
+     - out
+     - each link's read-side gated clock, to its ``line_fifo``
    * - ``rst_n``
      - in
-     - core-domain reset, held by the datapath reset
+     - core-domain chip reset; the datapath reset acts through ``flush_req`` and ``dp_clear`` only, so the flush
+       handshake keeps running under it
    * - ``wr_commit_gray[N]``
      - in
      - from each ``line_fifo``, synchronized here
@@ -279,7 +292,8 @@ All buses below are named from the view of the unit that owns the file. ``N`` is
      - to builder M: ``grant_long``, ``grant_dt``, ``grant_wc``, ``grant_vc``, ``grant_error``
    * - ``word_pop[M]``, ``word_valid[M]``, ``word_data[M]``
      - in/out
-     - payload fetch: one pop asks for one word, which returns later with ``word_valid``
+     - payload fetch: one pop asks for one word, which returns four cycles later with ``word_valid``; ``word_data``
+       is defined only while ``word_valid`` is high
    * - ``packet_done[M]``
      - in
      - builder M has sent its last byte
@@ -311,9 +325,9 @@ Flush handshake, per link, all in the core domain except where named:
    write side in reset (pointers to zero).
 #. It stops granting link N. With ``dp_clear`` low it waits for a packet of link N being sent to finish. It then clears
    the read pointer and head register and ignores the synchronized committed pointer.
-#. ``flushed[N]`` is high once that is done and the synchronized committed pointer reads zero. It feeds
+#. ``flush_done[N]`` is high once that is done and the synchronized committed pointer reads zero. It feeds
    ``RESET_STATUS``.
-#. When ``flush_req[N]`` falls, ``wr_hold[N]`` falls in the next cycle and ``flushed[N]`` with it, and the read side uses
+#. When ``flush_req[N]`` falls, ``wr_hold[N]`` falls in the next cycle and ``flush_done[N]`` with it, and the read side uses
    the committed pointer again. Both pointers are zero, so the FIFO is empty and consistent.
 
 Clock gates sit in the unit whose flops they clock, and take the ungated clock of their tree, so the flow can place them
@@ -323,8 +337,9 @@ and the four read-side gates, and drives ``rd_clk[N]`` to each ``line_fifo``. ``
 ``out_clk``. ``spi_regs`` holds the register bank gate and ``mbist`` the BIST gate. Each gate's enable comes from an
 ungated flop in its unit that decides one cycle ahead. Every gate's ``test_enable`` is ``scan_en AND test_mode``.
 
-``csi2_tx`` (one per output): ``clk`` (the builder's gated clock, also forwarded as ``outM_clk``), ``rst_n``, the grant
-and payload ports above, and ``out_data[7:0]``, ``out_valid`` from flops, which are the pad registers.
+``csi2_tx`` (one per output): ``clk`` (the ungated core clock), ``rst_n``, ``dp_clear``, ``waiting``, the grant and
+payload ports above, and ``out_clk`` (its gated clock, forwarded as ``outM_clk``), ``out_data[7:0]`` and
+``out_valid`` from flops, which are the pad registers.
 
 Clocks, resets and modes
 ------------------------
@@ -489,5 +504,24 @@ Size
      - 160
      - 1,000
 
-A context costs about 100 cells in a receiver and the remap table, so ``VC_CONTEXTS`` moves the total by about 400
-cells a step. It is set within 4 to 16 after the first synthesis to come nearest 32,000 cells.
+The plan priced a context at about 100 cells in a receiver and the remap table, so ``VC_CONTEXTS`` would move the
+total by about 400 cells a step. The first synthesis gave more. With eight contexts sign-off counted 42,949 logic cells
+(buffers and ties aside), and with four 36,736, so a context costs about 1,550 cells over the four links, of which the
+context state (frame number, line count, expected word count and two error counters, 87 flops) is most. The largest
+units against the plan are the context tables (3,070 cells a link with eight contexts), the FIFO write sides (1,120
+cells a link) and the aligners (970 cells a link). ``VC_CONTEXTS`` is therefore set to 4, the lowest value the
+specification accepts and the one nearest 32,000 cells. The design stays about 15% above the plan with it, and nothing
+was padded or cut to move the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VC_CONTEXTS``
+     - Logic cells (sign-off count)
+     - Registers
+   * - 8
+     - 42,949
+     - 7,536
+   * - 4
+     - 36,736
+     - 6,048

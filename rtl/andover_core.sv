@@ -55,6 +55,7 @@ module andover_core #(
   logic [3:0]             write_rst_n;
 
   // Receiver to FIFO
+  logic [3:0]             pkt_header;
   logic [3:0]             pkt_start;
   logic [3:0]             pkt_long;
   logic [3:0]             pkt_ctx [4];
@@ -78,6 +79,7 @@ module andover_core #(
   // FIFO read side
   logic [3:0]             rd_clk;
   logic [11:0]            wr_commit_gray [4];
+  logic [3:0]             wr_awake;
   logic [11:0]            rd_ptr_gray [4];
   logic [3:0]             rd_enable;
   logic [10:0]            rd_addr [4];
@@ -234,6 +236,7 @@ module andover_core #(
       .test_enable    (link_gate_force),
       .pin_data       (pin_data[n]),
       .pin_ctl        (pin_ctl[n]),
+      .pkt_header     (pkt_header[n]),
       .pkt_start      (pkt_start[n]),
       .pkt_long       (pkt_long[n]),
       .pkt_ctx        (pkt_ctx[n]),
@@ -257,6 +260,7 @@ module andover_core #(
       .wr_clk         (link_gclk[n]),
       .wr_rst_n       (write_rst_n[n]),
       .test_enable    (link_gate_force),
+      .pkt_header     (pkt_header[n]),
       .pkt_start      (pkt_start[n]),
       .pkt_long       (pkt_long[n]),
       .pkt_ctx        (pkt_ctx[n]),
@@ -269,6 +273,7 @@ module andover_core #(
       .pkt_cut        (pkt_cut[n]),
       .overflow_count (overflow_count[n]),
       .wr_commit_gray (wr_commit_gray[n]),
+      .wr_awake       (wr_awake[n]),
       .rd_ptr_gray    (rd_ptr_gray[n]),
       .rd_clk         (rd_clk[n]),
       .rd_rst_n       (core_rst_n),
@@ -295,6 +300,7 @@ module andover_core #(
     .test_enable    (core_gate_force),
     .rd_clk         (rd_clk),
     .wr_commit_gray (wr_commit_gray),
+    .wr_awake       (wr_awake),
     .rd_ptr_gray    (rd_ptr_gray),
     .rd_enable      (rd_enable),
     .rd_addr        (rd_addr),

@@ -1,8 +1,8 @@
 // Block aligner of one link
-// Valid bytes shift into a ten-byte window, and after every nine bytes the candidate block at the current bit offset
-// goes to the decoder. While hunting, a block whose syndrome is not zero moves the boundary one bit later, and 64 zero
-// syndromes in a row give lock. While locked, 16 uncorrectable blocks in a 64-block window drop the lock, and the hunt
-// carries on from the same boundary.
+// Valid bytes go round a ring of ten byte slots, and only the slot being written is clocked. After every nine bytes the
+// candidate block at the current bit offset is rotated out of the ring and goes to the decoder. While hunting, a block
+// whose syndrome is not zero moves the boundary one bit later, and 64 zero syndromes in a row give lock. While locked,
+// 16 uncorrectable blocks in a 64-block window drop the lock, and the hunt carries on from the same boundary.
 module block_align (
   input  logic        clk,
   input  logic        status_clk,
@@ -29,8 +29,19 @@ module block_align (
 );
 
   logic        window_clk;
-  logic [79:1] window;
-  logic [9:0]  window_error;
+  logic [9:0]  slot_clk;
+  logic [9:0]  slot_select;
+  logic [9:0]  slot_next;
+  logic [9:0][8:0] ring;
+  logic [3:0]  oldest;
+  logic [3:0]  oldest_next;
+  logic [6:0]  rotation;
+  logic [6:0]  shift;
+  logic [79:0] stage [8];
+  logic [9:0]  ring_error;
+  logic        oldest_error;
+  logic        other_error;
+  logic        strobe;
   logic [3:0]  byte_count;
   logic        skip_byte;
   logic [2:0]  offset;
@@ -40,9 +51,9 @@ module block_align (
   logic        slip;
   logic        gain;
 
-  // Byte window, newest byte on top
-  // The valid flop of the retimed byte opens the window clock. Bit 0 of the oldest byte is never part of a
-  // candidate, so it is not kept.
+  // Byte ring
+  // The valid flop of the retimed byte opens the ring clock, and the one-hot slot select, which moves on every valid
+  // byte, opens the clock of the one slot that takes it.
   clock_gate u_window_gate (
     .clk_in      (clk),
     .enable      (byte_valid),
@@ -50,26 +61,79 @@ module block_align (
     .clk_out     (window_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    window       <= {byte_data, window[79:9]};
-    window_error <= {byte_error, window_error[9:1]};
+  assign slot_next = {slot_select[8:0], slot_select[9]};
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_select <= 10'd1;
+    end else begin
+      slot_select <= slot_next;
+    end
   end
 
-  // Candidate block ending at bit 7 - offset of the newest byte
+  for (genvar slot = 0; slot < 10; slot++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk_in      (window_clk),
+      .enable      (slot_select[slot]),
+      .test_enable (test_enable),
+      .clk_out     (slot_clk[slot])
+    );
+
+    logic [8:0] held;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      held <= {byte_error, byte_data};
+    end
+
+    assign ring[slot] = held;
+  end
+
+  // Rotator select, loaded with the strobe byte
+  // It names the oldest slot, the one after the slot the strobe byte goes into. Between strobes it holds, so only the
+  // slot being overwritten switches through the rotator.
+  assign strobe = byte_valid & ~skip_byte & (byte_count == 4'd8);
+
+  assign oldest_next[0] = slot_next[1] | slot_next[3] | slot_next[5] | slot_next[7] | slot_next[9];
+  assign oldest_next[1] = slot_next[2] | slot_next[3] | slot_next[6] | slot_next[7];
+  assign oldest_next[2] = slot_next[4] | slot_next[5] | slot_next[6] | slot_next[7];
+  assign oldest_next[3] = slot_next[8] | slot_next[9];
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest <= 4'd0;
+    end else if (strobe) begin
+      oldest <= oldest_next;
+    end
+  end
+
+  // Candidate block
+  // The ring's bits are rotated once, by the bit position of the candidate's first bit, which is eight bits above the
+  // oldest slot's first bit less the offset. The rotation and both selects only change with the strobe and a slip.
+  assign rotation = {oldest, 3'b000} + {3'b000, 4'd8 - {1'b0, offset}};
+  assign shift = (rotation == 7'd80) ? 7'd0 : rotation;
+
   always_comb begin
-    case (offset)
-      3'd0:    block = window[79:8];
-      3'd1:    block = window[78:7];
-      3'd2:    block = window[77:6];
-      3'd3:    block = window[76:5];
-      3'd4:    block = window[75:4];
-      3'd5:    block = window[74:3];
-      3'd6:    block = window[73:2];
-      default: block = window[72:1];
-    endcase
+    for (int slot = 0; slot < 10; slot++) begin
+      stage[0][8 * slot +: 8] = ring[slot][7:0];
+      ring_error[slot] = ring[slot][8];
+    end
+    for (int step = 0; step < 7; step++) begin
+      for (int position = 0; position < 80; position++) begin
+        if (shift[step]) begin
+          stage[step+1][position] = stage[step][(position + (1 << step)) % 80];
+        end else begin
+          stage[step+1][position] = stage[step][position];
+        end
+      end
+    end
   end
 
-  assign block_error = (|window_error[9:1]) | ((offset != 3'd0) & window_error[0]);
+  assign block = stage[7][71:0];
+
+  // Bit 0 of the oldest byte is never part of a candidate, nor is its error flag at offset 0
+  assign oldest_error = ring_error[oldest];
+  assign other_error = |(ring_error & ~(10'd1 << oldest));
+  assign block_error = other_error | ((offset != 3'd0) & oldest_error);
 
   // Block timing
   // A slip from offset 0 to offset 7 moves the boundary into the next byte, so one byte is left out of the count.
@@ -85,7 +149,7 @@ module block_align (
       block_ready <= 1'b0;
       block_check <= 1'b0;
     end else begin
-      block_ready <= byte_valid & ~skip_byte & (byte_count == 4'd8);
+      block_ready <= strobe;
       block_check <= block_ready;
       if (byte_valid) begin
         if (skip_byte) begin

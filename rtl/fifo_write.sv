@@ -9,6 +9,7 @@ module fifo_write (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        pkt_header,
   input  logic        pkt_start,
   input  logic        pkt_long,
   input  logic [3:0]  pkt_ctx,
@@ -22,6 +23,7 @@ module fifo_write (
   input  logic [11:0] rd_ptr_gray,
   output logic [15:0] overflow_count,
   output logic [11:0] wr_commit_gray,
+  output logic        awake,
   output logic        mem_clk,
   output logic [1:0]  mem_enable,
   output logic [9:0]  mem_addr,
@@ -71,21 +73,39 @@ module fifo_write (
   logic        busy;
 
   // Wake-up on the ungated clock
+  // The gate opens while the parser takes a header, at least two edges before pkt_start, so the header fields and the
+  // read pointer synchronizer can sit behind it. The synchronized pointer is only used in the cycle after pkt_start,
+  // and by then it has seen as many edges as it would on the ungated clock.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= pkt_header | pkt_start | start_pending | busy;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk_in      (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .clk_out     (write_clk)
+  );
+
+  assign awake = gate_enable;
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       start_loaded <= 1'b0;
-      gate_enable <= 1'b0;
     end else begin
       start_pending <= pkt_start;
       start_loaded <= pkt_start & (state == IDLE);
-      gate_enable <= pkt_start | start_pending | busy;
     end
   end
 
   // These fields are also the open packet's header, so a start that arrives while a packet is open, and can only be
   // dropped, must not load them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (pkt_start && state == IDLE) begin
       header_long <= pkt_long;
       header_ctx <= pkt_ctx;
@@ -95,18 +115,11 @@ module fifo_write (
   end
 
   gray_pointer_sync u_read_sync (
-    .clk            (clk),
+    .clk            (write_clk),
     .rst_n          (rst_n),
     .pointer_in     (rd_ptr_gray),
     .pointer_gray   (),
     .pointer_binary (read_ptr)
-  );
-
-  clock_gate u_write_gate (
-    .clk_in      (clk),
-    .enable      (gate_enable),
-    .test_enable (test_enable),
-    .clk_out     (write_clk)
   );
 
   // Admission

@@ -12,6 +12,7 @@ module line_sched #(
   input  logic                   test_enable,
   output logic [3:0]             rd_clk,
   input  logic [11:0]            wr_commit_gray [4],
+  input  logic [3:0]             wr_awake,
   output logic [11:0]            rd_ptr_gray [4],
   output logic [3:0]             rd_enable,
   output logic [10:0]            rd_addr [4],
@@ -40,6 +41,8 @@ module line_sched #(
 );
 
   logic        common_clk;
+  logic [1:0]  grant_clk;
+  logic [1:0]  word_clk;
   logic        gate_enable;
   logic        awake;
 
@@ -51,10 +54,13 @@ module line_sched #(
   logic [5:0]  head_dt [4];
   logic [15:0] head_wc [4];
   logic [11:0] occupancy [4];
+  logic [3:0]  occupancy_move;
   logic [3:0]  clocked;
   logic [3:0]  pop_ready;
 
   logic [11:0] occupancy_held [4];
+  logic [3:0]  occupancy_stale;
+  logic [3:0]  occupancy_clk;
   logic [1:0]  output_busy;
   logic [1:0]  served [2];
   logic [2:0]  pop_pipe [2];
@@ -89,6 +95,7 @@ module line_sched #(
       .test_enable    (test_enable),
       .rd_clk         (rd_clk[link]),
       .wr_commit_gray (wr_commit_gray[link]),
+      .wr_awake       (wr_awake[link]),
       .rd_ptr_gray    (rd_ptr_gray[link]),
       .rd_enable      (rd_enable[link]),
       .rd_addr        (rd_addr[link]),
@@ -114,6 +121,7 @@ module line_sched #(
       .head_dt        (head_dt[link]),
       .head_wc        (head_wc[link]),
       .occupancy      (occupancy[link]),
+      .occupancy_move (occupancy_move[link]),
       .discard_count  (discard_count[link])
     );
   end
@@ -201,9 +209,11 @@ module line_sched #(
       gate_enable <= 1'b0;
       awake <= 1'b0;
       waiting <= 2'b00;
+      occupancy_stale <= 4'b1111;
     end else begin
       gate_enable <= active;
       awake <= gate_enable;
+      occupancy_stale <= occupancy_move | (occupancy_stale & ~{4{gate_enable}});
       waiting[0] <= |ready_for[0];
       waiting[1] <= |ready_for[1];
     end
@@ -216,10 +226,24 @@ module line_sched #(
     .clk_out     (common_clk)
   );
 
-  always_ff @(posedge common_clk) begin
-    for (int link = 0; link < 4; link++) begin
-      occupancy_held[link] <= occupancy[link];
+  // Held occupancy
+  // A link's copy is clocked only while it may differ from the channel's value, that is from a change in the channel
+  // until the next common edge, so the copies of quiet links hold still.
+  for (genvar link = 0; link < 4; link++) begin : g_occupancy
+    logic [11:0] held;
+
+    clock_gate u_occupancy_gate (
+      .clk_in      (common_clk),
+      .enable      (occupancy_stale[link]),
+      .test_enable (test_enable),
+      .clk_out     (occupancy_clk[link])
+    );
+
+    always_ff @(posedge occupancy_clk[link]) begin
+      held <= occupancy[link];
     end
+
+    assign occupancy_held[link] = held;
   end
 
   // Grants
@@ -242,16 +266,52 @@ module line_sched #(
     end
   end
 
-  always_ff @(posedge common_clk) begin
-    for (int out = 0; out < 2; out++) begin
+  // Grant fields and payload word of each output
+  // Each output has its own gate below the common one. The grant fields are clocked while the output has a head
+  // waiting, which every grant needs, and the word register only on the edge that loads a valid word, because the
+  // builder reads it under word_valid alone.
+  for (genvar out = 0; out < 2; out++) begin : g_output
+    clock_gate u_grant_gate (
+      .clk_in      (common_clk),
+      .enable      (waiting[out]),
+      .test_enable (test_enable),
+      .clk_out     (grant_clk[out])
+    );
+
+    logic        long_held;
+    logic        error_held;
+    logic [5:0]  dt_held;
+    logic [15:0] wc_held;
+    logic [3:0]  vc_held;
+    logic [31:0] word_held;
+
+    always_ff @(posedge grant_clk[out]) begin
       if (grant_now[out]) begin
-        grant_long[out] <= head_long[winner_index[out]];
-        grant_error[out] <= head_error[winner_index[out]];
-        grant_dt[out] <= head_dt[winner_index[out]];
-        grant_wc[out] <= head_wc[winner_index[out]];
-        grant_vc[out] <= head_vc[winner_index[out]];
+        long_held <= head_long[winner_index[out]];
+        error_held <= head_error[winner_index[out]];
+        dt_held <= head_dt[winner_index[out]];
+        wc_held <= head_wc[winner_index[out]];
+        vc_held <= head_vc[winner_index[out]];
       end
     end
+
+    clock_gate u_word_gate (
+      .clk_in      (common_clk),
+      .enable      (pop_pipe[out][2]),
+      .test_enable (test_enable),
+      .clk_out     (word_clk[out])
+    );
+
+    always_ff @(posedge word_clk[out]) begin
+      word_held <= rd_data[served[out]];
+    end
+
+    assign grant_long[out] = long_held;
+    assign grant_error[out] = error_held;
+    assign grant_dt[out] = dt_held;
+    assign grant_wc[out] = wc_held;
+    assign grant_vc[out] = vc_held;
+    assign word_data[out] = word_held;
   end
 
   // Payload words: request register, macro and capture in the link's FIFO, then this register
@@ -265,12 +325,6 @@ module line_sched #(
         pop_pipe[out] <= dp_clear ? 3'b000 : {pop_pipe[out][1:0], pop_accept[out]};
         word_valid[out] <= pop_pipe[out][2] & ~dp_clear;
       end
-    end
-  end
-
-  always_ff @(posedge common_clk) begin
-    for (int out = 0; out < 2; out++) begin
-      word_data[out] <= rd_data[served[out]];
     end
   end
 

@@ -18,6 +18,7 @@ module packet_parser (
   input  logic [3:0]  lookup_context,
   input  logic        lookup_has_expected,
   input  logic [15:0] lookup_expected,
+  output logic        pkt_header,
   output logic        pkt_start,
   output logic        pkt_long,
   output logic [3:0]  pkt_ctx,
@@ -284,6 +285,9 @@ module packet_parser (
                      short_end_next | crc_error_next;
 
   assign counting_zeros_next = (state_next == ZEROS);
+
+  // Header warning to the FIFO write side, which opens its gate at least two edges before pkt_start
+  assign pkt_header = (state == HEADER);
 
   // Reset and hold leave the parser desynchronized, like a lock loss, so a lock gained inside a packet never
   // takes payload bytes for a header

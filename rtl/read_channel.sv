@@ -3,7 +3,8 @@
 // The channel keeps the link's read pointer, loads the header word of the oldest committed packet into the head
 // register, and steps the pointer over every word it reads or discards. It runs on the link's read-side gated clock,
 // which it opens one cycle ahead for a read, a discard, a flush, or a head that can be granted in the next cycle, so a
-// head that waits behind a busy output stops it. The wake-up and flush handshake flops stay on the ungated clock.
+// head that waits behind a busy output stops it. The committed pointer synchronizer has a gate of its own, opened by
+// the write side's wake-up level and by a flush. The wake-up and flush handshake flops stay on the ungated clock.
 module read_channel #(
   parameter int VC_CONTEXTS = 8
 ) (
@@ -12,6 +13,7 @@ module read_channel #(
   input  logic                   test_enable,
   output logic                   rd_clk,
   input  logic [11:0]            wr_commit_gray,
+  input  logic                   wr_awake,
   output logic [11:0]            rd_ptr_gray,
   output logic                   rd_enable,
   output logic [10:0]            rd_addr,
@@ -37,11 +39,17 @@ module read_channel #(
   output logic [5:0]             head_dt,
   output logic [15:0]            head_wc,
   output logic [11:0]            occupancy,
+  output logic                   occupancy_move,
   output logic [15:0]            discard_count
 );
 
   localparam int CTX_BITS = $clog2(VC_CONTEXTS);
 
+  logic        sync_clk;
+  logic        sync_enable;
+  logic        commit_wake;
+  logic        settle_start;
+  logic [2:0]  settle;
   logic        gate_enable;
   logic        visible;
   logic [11:0] commit_gray;
@@ -72,8 +80,39 @@ module read_channel #(
   logic [10:0] head_words;
   logic        active;
 
+  // Committed pointer synchronizer
+  // The write side's gate is open at every edge that moves the committed pointer, and opens at least three link cycles
+  // before the first move, so its enable, synchronized here, opens this gate before the pointer starts to move. A flush
+  // resets the write side and so the pointer at an unknown time, and the gate stays open while that is still to come.
+  // After each cause the gate stays open for eight more edges, enough for a last change to pass both stages.
+  sync_2ff u_wake_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wr_awake),
+    .q     (commit_wake)
+  );
+
+  assign settle_start = commit_wake | (wr_hold & (commit_gray != 12'd0));
+
+  clock_gate u_sync_gate (
+    .clk_in      (clk),
+    .enable      (sync_enable),
+    .test_enable (test_enable),
+    .clk_out     (sync_clk)
+  );
+
+  always_ff @(posedge sync_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 3'd0;
+    end else if (settle_start) begin
+      settle <= 3'd7;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
   gray_pointer_sync u_commit_sync (
-    .clk            (clk),
+    .clk            (sync_clk),
     .rst_n          (rst_n),
     .pointer_in     (wr_commit_gray),
     .pointer_gray   (commit_gray),
@@ -123,6 +162,9 @@ module read_channel #(
 
   assign head_ready = head_valid & ~busy & ~discarding & head_enabled & ~flush_req;
   assign occupancy = (ahead & ~wr_hold) ? committed_words : 12'd0;
+
+  // The occupancy can only move on an edge that one of its pointers or the hold flop takes
+  assign occupancy_move = gate_enable | sync_enable | (flush_req ^ wr_hold);
   assign head_words = rd_data[12:2] + {10'd0, |rd_data[1:0]};
 
   // Gate opening: a read needs three more edges to reach rd_data, the head loads on the fourth
@@ -132,11 +174,13 @@ module read_channel #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sync_enable <= 1'b0;
       gate_enable <= 1'b0;
       visible <= 1'b0;
       wr_hold <= 1'b0;
       flush_done <= 1'b0;
     end else begin
+      sync_enable <= settle_start | (settle != 3'd0);
       gate_enable <= active | bist_clock;
       visible <= ahead & ~flush_req;
       wr_hold <= flush_req;

@@ -29,21 +29,54 @@ def read_header(source):
     return lines, femtoseconds
 
 
-def split_change(line):
+def renamed_codes(header):
+    """New names for identifier codes that start with '#', which OpenSTA's read_vcd takes for a time stamp."""
+    codes = set()
+    for line in header:
+        parts = line.split()
+        if len(parts) >= 5 and parts[0] == "$var":
+            codes.add(parts[3])
+    renames = {}
+    for code in sorted(codes):
+        if code.startswith("#"):
+            fresh = "{" + code[1:]
+            while fresh in codes or fresh in renames.values():
+                fresh = "{" + fresh
+            renames[code] = fresh
+    return renames
+
+
+def rename_header(header, renames):
+    lines = []
+    for line in header:
+        parts = line.split()
+        if len(parts) >= 5 and parts[0] == "$var" and parts[3] in renames:
+            parts[3] = renames[parts[3]]
+            line = " ".join(parts) + "\n"
+        lines.append(line)
+    return lines
+
+
+def split_change(line, renames):
     """Return (code, line) for a value change, or None for a keyword line."""
     if line[0] in "01xXzZ":
-        return line[1:].strip(), line
+        code = line[1:].strip()
+        if code in renames:
+            code = renames[code]
+            line = f"{line[0]}{code}\n"
+        return code, line
     if line[0] in "bBrR":
         parts = line.split()
         if len(parts) != 2:
             fail(f"cannot read value change '{line.strip()}'")
-        return parts[1], line
+        code = renames.get(parts[1], parts[1])
+        return code, f"{parts[0]} {code}\n"
     if line.startswith("$"):
         return None
     fail(f"cannot read line '{line.strip()}'")
 
 
-def cut(source, target, start, stop):
+def cut(source, target, start, stop, renames):
     state = {}
     started = False
     time = None
@@ -86,7 +119,7 @@ def cut(source, target, start, stop):
                 target.write(f"#{stop}\n")
                 return
             continue
-        change = split_change(line)
+        change = split_change(line, renames)
         if change:
             changes.append(change)
     finish_step()
@@ -106,10 +139,11 @@ def main():
     try:
         with open(args.source) as source, open(args.target, "w") as target:
             header, femtoseconds = read_header(source)
-            target.writelines(header)
+            renames = renamed_codes(header)
+            target.writelines(rename_header(header, renames))
             start = round(args.from_ns * 1e6 / femtoseconds)
             stop = round(args.to_ns * 1e6 / femtoseconds)
-            cut(source, target, start, stop)
+            cut(source, target, start, stop, renames)
     except OSError as error:
         fail(str(error))
     print(f"vcd_window: {args.target} holds {args.from_ns:g} to {args.to_ns:g} ns")
