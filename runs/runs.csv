@@ -1,5 +1,12 @@
 run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2)
+00_trial_placement,2026-12-20,d92ee97+,3_place,-0.223,-0.573,,,,
+00_placed_bist_compare,2026-12-20,d60549f,3_place,0.626,0.000,,,,2990071
 01_scan_by_location,2026-12-20,17facd5+,3_scan,,,,,,
 02_cts_forwarded_hold,2026-12-20,17facd5+,4_cts,-0.90,-2.42,-0.05,,,
 03_cts_spi_miso,2026-12-20,17facd5+,4_cts,-0.57,-2.09,-0.05,,,
+04_early_crossings,2026-12-20,17facd5+,4_cts,,,,,,
 05_first_layout,2026-12-20,17facd5+,GDS,0.47,0.00,-0.24,0,0,3090986
+06_signoff_first_layout,2026-12-20,17facd5+,sign-off,-0.91,-3.14,-2.17,0,15,3090986
+10_idle_power,2026-12-20,f89df2d,synth,,,,,,
+11_contexts_size,2026-12-20,d60549f,synth,,,,,,
+12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685

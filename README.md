@@ -1,0 +1,66 @@
+# Andover-DES
+
+Andover-DES is a four-link automotive camera deserializer and CSI-2 aggregator in IHP SG13G2. Four link receivers
+capture 4-bit DDR links at 50 MHz, align and correct their (72,64) blocks, descramble them and parse the CSI-2
+packets with per-virtual-channel line state. Four line FIFOs, each on two 1024x32 two-port SRAMs, hold about five
+1280-pixel RAW10 lines per link. A remap and line scheduler grants whole lines to two output builders, which send
+CSI-2 packets at one byte per 100 MHz core cycle. An SPI register bank and a March C- memory BIST complete the chip,
+which has a 67-pad ring.
+
+<img src="doc/images/andover_placed.png" width="320" alt="Placed chip: eight SRAMs in two columns, logic in the west, east and north bands">
+
+## Status
+
+The design is not signed off. The RTL, the reference model and bench, the constraints of all four modes and the flow
+through placement are in place on the current RTL (commit f89df2d), and every bench run passes. The flow continues
+through scan, clock trees, routing and GDS, and one whole sign-off run has been made, on the layout of an earlier RTL
+(eight contexts, before the idle-power changes); its misses stand in `signoff/pending` and the records in `runs/`.
+RTL freeze is not declared yet.
+
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup at the slow corner, placed | within 5% of each period | core_clk +1.53 ns, link_clk +6.18 ns, spi_sclk +8.42 ns | `make flow-ci`, f89df2d |
+| Output ports, placed (clocks still ideal) | 4.5 ns to the forwarded clock | -0.052 ns, pessimistic until the forwarded clock has its pad delay | `make flow-ci`, f89df2d |
+| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | bench `full_load`, f89df2d |
+| Utilization | 52% | 52.0% planned, 50% after placement | `make flow-ci`, f89df2d |
+| Idle standard-cell power | at most 18% of full load | 19.3% (open) | `make power-check`, synthesized netlist, f89df2d |
+| Partial-load standard-cell power | at most 60% of full load | 59.9% | `make power-check`, synthesized netlist, f89df2d |
+| Flops behind a clock gate | at least 90% | 98.4% | `make gating-check`, f89df2d |
+| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, f89df2d |
+| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, f89df2d |
+| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 40,806 with 4 contexts | sign-off `size`, f89df2d |
+| Line and branch coverage | 90% each | 99.2%, 98.6% | sign-off `coverage`, f89df2d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 77% (open), 85% | sign-off `mutants`, f89df2d |
+| Static IR drop | 1.6% at full-load power | not measured on the current RTL | |
+| Timing, DRC, LVS, antennas and the rest of sign-off | all pass | open, see `signoff/pending` | whole run, earlier RTL |
+
+The power figures come from the synthesized netlist with zero-delay activity and no clock tree or parasitics, so they
+are a first estimate. Idle power was 32.6% of full load before the aligner, FIFO write side and scheduler were
+reworked for it (`runs/`).
+
+## Building and testing
+
+The project needs the machine's tools on `PATH`: the sign-off command `signoff` (the project's sign-off; only its
+SIGNOFF PASS signs the chip off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result and may be a
+link to a cache folder.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the RTL, the flow from synthesis
+through global placement with the floorplan check (which must also fail on a broken floorplan), and sign-off's early
+constraint check on the placed database. `make model` rewrites the bench vectors from the reference model.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `andover_chip` |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated vectors |
+| `constraints/` | SDC for the modes `func`, `bist`, `shift` and `capture` |
+| `flow/`, `scripts/` | ORFS synthesis settings, the OpenROAD stages, and the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, floorplan, design review |
+| `runs/` | table and records of the runs that decided something |
