@@ -176,6 +176,9 @@ class LinkTx:
         self.marks = set()
         self.records = None
         self.record_of_line = None
+        self.line = None
+        self.alignment = 0
+        self.realignments = []
 
     # data stream
 
@@ -259,9 +262,58 @@ class LinkTx:
             records.append((value, 1, error, 1 if index in marked_lines else 0))
         self.records = records
         self.record_of_line = record_of_line
+        self.line = line
         for packet in self.packets:
             packet.first_record = self.record_of_data(packet.sync_index)
             packet.last_record = self.record_of_data(packet.last_index)
+        return records
+
+    def realign(self, record, alignment):
+        """From the line byte at `record` on, the stream sits `alignment` bits after the record boundaries."""
+        self.realignments.append((record, alignment % 8))
+
+    def pin_records(self):
+        """The records at the pins, with the line bit stream `alignment` bits late.
+
+        The receiver model keeps reading `records` at the true alignment. A line byte keeps the record of its first
+        bit. Flags and gaps move to a record inside the same block, and a mark to the record that completes its byte.
+        """
+        filler = random.Random(len(self.line) * 8 + self.alignment)
+        changes = {}
+        for record, alignment in sorted(self.realignments):
+            line = next((index for index, first in enumerate(self.record_of_line) if first >= record), None)
+            if line is not None:
+                changes[line] = alignment
+        marked_lines = {index // 8 * 9 + index % 8 for index in self.marks}
+        gap_records = {}
+        for index, first in enumerate(self.record_of_line):
+            count = self.gaps.get(index, 0)
+            if count:
+                gap_records[index] = self.records[first - count:first]
+        records = []
+        buffer = filler.getrandbits(self.alignment) if self.alignment else 0
+        held = self.alignment
+        carry_flag = carry_mark = 0
+        for index, value in enumerate(self.line):
+            if index in changes:
+                if changes[index] > held:
+                    buffer |= filler.getrandbits(changes[index] - held) << held
+                held = changes[index]
+                buffer &= (1 << held) - 1
+            late = index % 9 == 0 and held != 0
+            if not late:
+                records.extend(gap_records.get(index, []))
+            flag = 1 if (index // 9, index % 9) in self.flags else 0
+            mark = 1 if index in marked_lines else 0
+            buffer |= value << held
+            records.append((buffer & 0xFF, 1, carry_flag | (0 if late else flag), carry_mark | (0 if held else mark)))
+            buffer >>= 8
+            carry_flag = flag if late else 0
+            carry_mark = mark if held else 0
+            if late:
+                records.extend(gap_records.get(index, []))
+        if held:
+            records.append((buffer & 0xFF, 1, carry_flag, carry_mark))
         return records
 
     def line_of(self, index):

@@ -28,6 +28,7 @@ module andover_tb;
   localparam logic [7:0] FIGURES = 8'h12;
   localparam logic [7:0] WAIT_SENT = 8'h13;
   localparam logic [7:0] CONTINUE = 8'h14;
+  localparam logic [7:0] WAIT_EDGE = 8'h15;
   localparam logic [7:0] END = 8'hFF;
 
   real  period_ns;
@@ -185,6 +186,16 @@ module andover_tb;
     if (link_position(link) < record) begin
       fail(step, $sformatf("link %0d stopped at record %0d before %0d", link, link_position(link), record));
     end
+  endtask
+
+  // Returns a quarter period after the rising link_clk edge at which the link reaches the record, so the next step
+  // starts at a known phase of the link stream
+  task automatic wait_edge(input int step, input int link, input int record);
+    wait_position(step, link, record - 2);
+    while (link_position(link) < record) begin
+      @(posedge link_clk);
+    end
+    #(LINK_HALF / 2.0);
   endtask
 
   task automatic wait_header(input int step, input int output_number, input int vc);
@@ -368,6 +379,7 @@ module andover_tb;
           u_link3.running = 1'b1;
         end
         WAIT_POS: wait_position(step, int'(a), int'(b));
+        WAIT_EDGE: wait_edge(step, int'(a), int'(b));
         WAIT_NS: #(1.0 * b);
         SPI_WRITE: begin
           logic [31:0] unused;
