@@ -195,8 +195,8 @@ Scan chains
 -----------
 
 The flops are swapped to scan flops at the floorplan and stitched after placement, by location, into eight
-chains of equal length. With the current RTL there are 7,536 flops (1,731 on the ``core_clk`` tree, 5,710 on the
-``link_clk`` tree and 95 on the ``spi_sclk`` tree), so each chain holds 942.
+chains of equal length. The first layout had 7,536 flops (1,731 on the ``core_clk`` tree, 5,710 on the
+``link_clk`` tree and 95 on the ``spi_sclk`` tree), so each chain held 942.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ Where a chain passes from one tree to another on the same edge, it goes through 
 with ``RESET_B`` tied high and ``GATE_N`` on the launching flop's clock. The latch holds the old bit until the
 launching clock falls, so the later tree still captures it. A rising-edge flop that feeds a falling-edge flop in
 another tree needs no latch, since the half period gives the same margin, and a latch there would race the
-capture. The current chains have nine latches: one from ``link_clk`` to ``core_clk`` in every chain, and one from
+capture. The chains have nine latches: one from ``link_clk`` to ``core_clk`` in every chain, and one from
 ``spi_sclk`` to ``core_clk`` in chain 0. No chain and no tree's part of a chain ends on the first stage of a
 synchronizer. The stage writes the order of every chain, scan input first, to ``scan_chains.rpt`` in the build's
 reports.
@@ -236,8 +236,9 @@ Clock trees
 Before the trees are built, the ``link_clk`` and ``spi_sclk`` test muxes are moved beside their pads, and every
 root gate (a ``clock_gate`` whose clock is the tree's root) beside its root: the ``core_clk`` pad or the mux. The
 gate cell is weak and its branch can lie 2 mm away, so each root gate drives its branch through an
-``sg13g2_buf_16`` beside it. Without that buffer a read-side gate took 1.5 ns into its long wire. The trees use ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``_8`` below it, with leaf clusters of at most
-eight sinks, because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 100 um on long runs.
+``sg13g2_buf_16`` beside it. Without that buffer a read-side gate took 1.5 ns into its long wire. The trees use
+``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``_8`` below it, with leaf clusters of at most eight sinks,
+because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 100 um on long runs.
 
 The forwarded clocks do not leave from the builders' gates. Each ``outM_clk`` pad takes its clock from the tree leaf
 that clocks the builder's ``out_valid`` register, so clock and data share the whole tree and differ only by the
@@ -252,9 +253,13 @@ output straight. The flop therefore clocks about 0.9 ns before the rest of the S
 it captures on the falling edge.
 
 After the trees the constraints are read again with ``clock_tree_built`` set, the clocks are propagated, and setup
-and hold are repaired at the slow and fast corners together, with a hold margin of 0.05 ns. The outputs' hold is
-left out of that repair, because in a session with both corners a forwarded clock takes the slow corner's latency
-against fast data. Sign-off times them one corner at a time. ``clock_tree.rpt`` in the build's reports gives the
+and hold are repaired at the slow and fast corners together. The hold margin is 0.15 ns, because extraction took up
+to 0.24 ns from the placement estimate on the long nets into the SRAMs. The outputs' hold is left out of that
+repair, because in a session with both corners a forwarded clock takes the slow corner's latency against fast data.
+Sign-off times them one corner at a time. Hold is then repaired again in the ``shift`` and ``capture`` modes, each
+in a session of its own with a margin of 0.1 ns. In test mode the ``link_clk`` and ``spi_sclk`` trees hang behind
+their muxes and clock up to 2.5 ns after the ``core_clk`` flops, so this pass pads the scan paths into them and the
+inputs that the tester drives. ``clock_tree.rpt`` in the build's reports gives the
 insertion delay and skew of every tree and every gated branch.
 
 Routing and fill
@@ -268,8 +273,14 @@ The SRAMs' LEF has no antenna values, so neither the router nor the antenna chec
 macro's edge. Before global routing each driven SRAM input therefore gets an ``sg13g2_antennanp`` diode beside its
 pin, and each gate that an SRAM output drives gets one beside it, 1,168 in all (inputs held by tie cells need
 none). The router's own antenna repair adds diodes after global routing where a net breaks the ratio with a margin
-of 20%. Plain fill cells follow before detailed routing, since the kit's decap cells break the Metal1 spacing rule
-M1.b.
+of 20%. The wires found by global routing run longer than the placement estimate, so slew and capacitance are
+repaired again on them with a margin of 20%, then setup and hold, and only the moved cells are rerouted. Plain fill
+cells follow before detailed routing, since the kit's decap cells break the Metal1 spacing rule M1.b. A net that
+still breaks an antenna rule after detailed routing gets a diode in room taken from the fill cells, and is routed
+again.
+
+The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond
+pad's Metal5, so that no signal net reaches above the signal layers.
 
 The GDS is streamed by KLayout with the kit's cells as instances. The kit's seal ring and its Metal1 to TopMetal2
 fill are then added in the design's top cell. Its Activ and GatPoly fill is left out, because on this die it runs
