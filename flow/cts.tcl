@@ -144,6 +144,9 @@ foreach pad [$block getInsts] {
   }
 }
 
+# With the corners mixed, the flow sees these paths near their setup limit and would size the delays away
+set_dont_touch [get_cells output_hold_delay_*]
+
 # spi_miso has 7 ns from the falling edge for the clock pad, the tree, its flop and the output pad, which
 # leaves no room for a balanced tree: its flop and clock inverter go beside the frame gate and take the
 # gate's output straight

@@ -10,3 +10,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 10_idle_power,2026-12-20,f89df2d,synth,,,,,,
 11_contexts_size,2026-12-20,d60549f,synth,,,,,,
 12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685
+07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208
