@@ -109,3 +109,18 @@ that covers it. A second reading of the plan later added the rows R2-1 to R2-4.
      - Four-bit virtual channels in bindings, remap, parser and builder, with ``VC[3:2]`` in the ECC byte and the
        26-bit header ECC.
      - bench ``remap``: channels above 3 end to end
+
+Status of the covering runs
+---------------------------
+
+The bench runs named above all pass on the current RTL. The runs that rest on a layout were made on layouts of an
+earlier RTL (eight contexts, before the idle-power changes), as the run records say.
+
+* DR-3: the ``remap`` run measures the first header byte at the pins against the interface's bound and passes. The
+  pad delay is in the routed timing of runs 06 and 07.
+* DR-9: on the synthesized netlist of the current RTL, idle is 19.3% and partial load 59.9% of full-load
+  standard-cell power, against 18% and 60% (run 10). Idle is still open.
+* DR-10: the IR drop of the first layout at full-load power was 0.21%. The BIST workload has not yet been run for IR.
+* DR-11: ``spi_miso`` met setup in ``func`` with 0.47 ns on the first layout (run 05).
+* DR-12: hold in ``shift`` and ``capture`` failed by up to 2.17 ns on the first layout and was met on the second
+  (runs 06 and 07). The scan shift simulation through every chain is not written yet.

@@ -13,9 +13,10 @@ which has a 67-pad ring.
 
 The design is not signed off. The RTL, the reference model and bench, the constraints of all four modes and the flow
 through placement are in place on the current RTL (commit f89df2d), and every bench run passes. The flow continues
-through scan, clock trees, routing and GDS, and one whole sign-off run has been made, on the layout of an earlier RTL
-(eight contexts, before the idle-power changes); its misses stand in `signoff/pending` and the records in `runs/`.
-RTL freeze is not declared yet.
+through scan, clock trees, routing and GDS. One whole sign-off run has been made, on the first layout of an earlier
+RTL (eight contexts, before the idle-power changes), and a second layout of that RTL had sign-off's timing and layout
+checks; their misses stand in `signoff/pending`, with the figures of the second layout, and the records in `runs/`.
+`make signoff` has not yet run on a layout of the current RTL, and RTL freeze is not declared.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -30,9 +31,11 @@ RTL freeze is not declared yet.
 | Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, f89df2d |
 | Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 40,806 with 4 contexts | sign-off `size`, f89df2d |
 | Line and branch coverage | 90% each | 99.2%, 98.6% | sign-off `coverage`, f89df2d |
-| Mutants caught | 85% of 30, 70% of 20 in control | 77% (open), 85% | sign-off `mutants`, f89df2d |
-| Static IR drop | 1.6% at full-load power | not measured on the current RTL | |
-| Timing, DRC, LVS, antennas and the rest of sign-off | all pass | open, see `signoff/pending` | whole run, earlier RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% (open), 85% | sign-off `mutants`, 25b56cc |
+| Static IR drop | 1.6% at full-load power | 0.21% on the first layout (earlier RTL) | sign-off `ir`, run 06 |
+| Setup and hold, routed, every mode | no negative slack | setup -0.235 ns, hold -0.084 ns, output hold -0.38 ns (open) | sign-off `slack`, run 07, earlier RTL |
+| DRC, LVS | clean | LVS clean; DRC only the fill density rules (open) | sign-off, run 06, earlier RTL |
+| Clocks, electrical rules | all pass | clock slew 379 ps, port skew, long-net slew (open) | sign-off, run 07, earlier RTL |
 
 The power figures come from the synthesized netlist with zero-delay activity and no clock tree or parasitics, so they
 are a first estimate. Idle power was 32.6% of full load before the aligner, FIFO write side and scheduler were
