@@ -23,7 +23,6 @@
     "rtl/mbist.sv",
     "rtl/mbist_collar.sv",
     "rtl/packet_parser.sv",
-    "rtl/payload_crc16.sv",
     "rtl/read_channel.sv",
     "rtl/reg_bank.sv",
     "rtl/reset_sync.sv",

@@ -101,7 +101,7 @@ module csi2_tx (
   // Payload bytes from the oldest buffered word
   assign payload_byte = buffer[read_index][step*8+:8];
 
-  payload_crc16 u_crc (
+  csi2_crc16 u_crc (
     .crc_in  (crc),
     .data    (payload_byte),
     .crc_out (crc_next)
