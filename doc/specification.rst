@@ -53,7 +53,11 @@ line bits first and descramble only corrected data. A single line error is then 
 descrambler ahead of the decoder would triple it. The Hsiao decoder and everything after it load only on the block
 strobe, once every nine cycles.
 
-The descrambler hands eight bytes per block to the parser, one byte per cycle. The parser finds sync bytes, checks the
+The descrambler hands eight bytes per block to the parser, one byte per cycle. A flop decides a cycle ahead whether
+the next byte is non-zero, and only then opens the gates of the serializer's byte register and of the parser, so the
+zero bytes of idle blocks clock nothing behind the decoder. This relies on blocks arriving at least nine cycles
+apart while their eight bytes take eight. The register port and the bindings are clocked only while a register
+request is pending. The parser finds sync bytes, checks the
 header ECC, looks up the context, counts the payload, checks the CRC and keeps the per-context line state. Packets on an
 unbound or disabled channel are dropped at their header and never reach the FIFO.
 

@@ -2,10 +2,13 @@
 // The eight data bytes of each block delivered in lock leave one per cycle, byte 0 first, while the decoder holds the
 // block. A fall of valid on the link is passed on as a gap event once the bytes of every block completed before it
 // have left, so a cut lands at the same place in the stream as on the link, give or take the unfinished block.
+// Zero bytes are not loaded. A flop works out one cycle ahead whether the next byte is a nonzero one, opens the byte
+// clock for it, and forces the output byte to zero otherwise.
 module block_serializer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
+  input  logic        test_enable,
   input  logic        byte_valid,
   input  logic        block_check,
   input  logic        deliver,
@@ -23,7 +26,14 @@ module block_serializer (
 );
 
   logic       active;
+  logic       active_next;
   logic [2:0] index;
+  logic [2:0] index_next;
+  logic       nonzero_ahead;
+  logic       nonzero_ahead_next;
+  logic       stream_nonzero;
+  logic       byte_clk;
+  logic [7:0] held_byte;
   logic       valid_before;
   logic       gap_pending;
   logic       gap_release;
@@ -34,8 +44,39 @@ module block_serializer (
   assign gap_release  = gap_pending & ~active & ~block_check;
   assign unlock_next  = block_check & lock_lost;
   assign next_valid   = active;
-  assign next_nonzero = active & (next_byte != 8'd0);
+  assign next_nonzero = nonzero_ahead;
   assign next_event   = gap_release | unlock_next;
+
+  always_comb begin
+    active_next = active;
+    index_next  = index;
+    if (hold) begin
+      active_next = 1'b0;
+      index_next  = '0;
+    end else if (block_check) begin
+      active_next = deliver;
+      index_next  = '0;
+    end else if (active) begin
+      index_next = index + 3'd1;
+      if (index == 3'd7) begin
+        active_next = 1'b0;
+      end
+    end
+  end
+
+  // The decoder only loads a new block while no byte is going out, so the block seen here one cycle ahead is the one
+  // the next byte comes from.
+  assign nonzero_ahead_next = active_next & (block_data[8 * index_next +: 8] != 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nonzero_ahead  <= 1'b0;
+      stream_nonzero <= 1'b0;
+    end else begin
+      nonzero_ahead  <= nonzero_ahead_next;
+      stream_nonzero <= nonzero_ahead;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,17 +98,10 @@ module block_serializer (
       stream_gap    <= 1'b0;
       stream_unlock <= 1'b0;
     end else begin
-      valid_before <= byte_valid;
-      gap_pending  <= (valid_before & ~byte_valid) | (gap_pending & ~gap_release);
-      if (block_check) begin
-        active <= deliver;
-        index  <= '0;
-      end else if (active) begin
-        index <= index + 3'd1;
-        if (index == 3'd7) begin
-          active <= 1'b0;
-        end
-      end
+      active        <= active_next;
+      index         <= index_next;
+      valid_before  <= byte_valid;
+      gap_pending   <= (valid_before & ~byte_valid) | (gap_pending & ~gap_release);
       stream_valid  <= active;
       stream_bad    <= block_uncorrectable;
       stream_gap    <= gap_release;
@@ -75,8 +109,18 @@ module block_serializer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stream_byte <= next_byte;
+  // Byte register
+  clock_gate u_byte_gate (
+    .clk_in      (clk),
+    .enable      (nonzero_ahead),
+    .test_enable (test_enable),
+    .clk_out     (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    held_byte <= next_byte;
   end
+
+  assign stream_byte = held_byte & {8{stream_nonzero}};
 
 endmodule

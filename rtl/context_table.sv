@@ -12,6 +12,7 @@ module context_table #(
   input  logic        rst_n,
   input  logic        hold,
   input  logic        test_enable,
+  input  logic        parser_enable,
   input  logic [3:0]  lookup_vc,
   output logic        lookup_hit,
   output logic [3:0]  lookup_context,
@@ -42,6 +43,9 @@ module context_table #(
   logic [15:0] wc_errors    [VC_CONTEXTS];
   logic        update_enable [VC_CONTEXTS];
   logic        context_clk   [VC_CONTEXTS];
+
+  logic        update_clk;
+  logic        parser_clocked;
 
   logic        clearing;
   logic        header_update;
@@ -82,7 +86,24 @@ module context_table #(
   assign frame_start  = ~header_long & (header_dt == 6'h00);
   assign state_change = header_valid & (header_long | frame_start);
 
+  // The packet fields only move on parser edges, so the flops that follow them and the hold are clocked on the edge
+  // after a parser edge, and on every edge while the hold is up or has just fallen.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parser_clocked <= 1'b0;
+    end else begin
+      parser_clocked <= parser_enable | hold;
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk_in      (clk),
+    .enable      (parser_clocked | hold),
+    .test_enable (test_enable),
+    .clk_out     (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing      <= 1'b0;
       header_update <= 1'b0;
@@ -146,7 +167,7 @@ module context_table #(
     end
 
     // Context clock, opened one cycle ahead of the update
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge update_clk or negedge rst_n) begin
       if (!rst_n) begin
         update_enable[c] <= 1'b0;
       end else begin

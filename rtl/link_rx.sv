@@ -1,9 +1,9 @@
 // Link receiver: capture, block alignment and correction, descrambling, packet parsing and contexts of one link
-// Only capture, the aligner's byte count, the byte serializer, the request synchronizer and the gate enables run on
-// the receiver clock itself. The byte window opens on each valid byte, the decoder and descrambler once a block, the
-// status gate (lock state, link counters, register port and bindings) on block checks, errors and requests, the
-// parser gate while the parser has work, and each context's gate on its own updates. Every enable comes from a flop
-// that decides one cycle ahead.
+// Only capture, the aligner's byte count, the serializer's control, the request synchronizer and the gate enables run
+// on the receiver clock itself. The byte window opens on each valid byte, the decoder and descrambler once a block, the
+// status gate (lock state and link counters) on block checks, errors and requests, the register gate (register port
+// and bindings) on the status edges of a pending request, the parser gate while the parser has work, and each
+// context's gate on its own updates. Every enable is decided by flops one cycle ahead.
 module link_rx #(
   parameter int VC_CONTEXTS = 8
 ) (
@@ -36,8 +36,10 @@ module link_rx #(
   logic        block_clk;
   logic        status_clk;
   logic        parser_clk;
+  logic        register_clk;
   logic        status_enable;
   logic        parser_enable;
+  logic        register_enable;
 
   logic        byte_valid;
   logic [7:0]  byte_data;
@@ -123,6 +125,17 @@ module link_rx #(
     .clk_out     (parser_clk)
   );
 
+  // The register port and the bindings only change while a request is pending, so their gate takes the status
+  // enable only for those cycles.
+  assign register_enable = status_enable & register_pending;
+
+  clock_gate u_register_gate (
+    .clk_in      (clk),
+    .enable      (register_enable),
+    .test_enable (test_enable),
+    .clk_out     (register_clk)
+  );
+
   // Line side
   link_capture u_capture (
     .clk        (clk),
@@ -181,6 +194,7 @@ module link_rx #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .hold                (hold),
+    .test_enable         (test_enable),
     .byte_valid          (byte_valid),
     .block_check         (block_check),
     .deliver             (deliver),
@@ -236,10 +250,11 @@ module link_rx #(
     .VC_CONTEXTS (VC_CONTEXTS)
   ) u_contexts (
     .clk                 (clk),
-    .bind_clk            (status_clk),
+    .bind_clk            (register_clk),
     .rst_n               (rst_n),
     .hold                (hold),
     .test_enable         (test_enable),
+    .parser_enable       (parser_enable),
     .lookup_vc           (lookup_vc),
     .lookup_hit          (lookup_hit),
     .lookup_context      (lookup_context),
@@ -263,7 +278,7 @@ module link_rx #(
   // Register port
   link_reg_port u_reg_port (
     .clk                   (clk),
-    .reg_clk               (status_clk),
+    .reg_clk               (register_clk),
     .rst_n                 (rst_n),
     .reg_req               (reg_req),
     .reg_write             (reg_write),

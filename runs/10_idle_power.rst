@@ -33,10 +33,10 @@ output. With four contexts as well (f89df2d)::
      - f89df2d
    * - idle of full load
      - 32.6%
-     - 19.3% (limit 18%)
+     - 19.3%, 17.9% after the second round (limit 18%)
    * - partial load of full load
      - 69.3%
-     - 59.9% (limit 60%)
+     - 59.9%, 59.4% after the second round (limit 60%)
    * - flops behind a gate
      - 97.6%
      - 98.4%
@@ -44,7 +44,17 @@ output. With four contexts as well (f89df2d)::
      - 42,949 (8 contexts)
      - 40,806 (4 contexts)
 
-Idle still misses by 1.3 points. What runs at idle now is the capture, serializer and register-port logic of the
-receivers (about 0.9 mW), the aligners (0.8 mW), the decoders (0.2 mW) and the core root (0.2 mW). The rotator added
-about 1,000 cells a link. The figures have no clock tree and no parasitics, and the activity is zero-delay, so they
-are estimates until the check runs on the routed netlist.
+Idle still missed by 1.3 points. What ran at idle then was the capture, serializer and register-port logic of the
+receivers (about 0.9 mW), the aligners (0.8 mW), the decoders (0.2 mW) and the core root (0.2 mW). A second round
+took the receivers' register port and bindings behind a gate opened only by a pending request, put the context
+table's update flops behind a gate that follows the parser's clock, and gated the serializer's byte register off for
+zero bytes::
+
+  run             cells mW  of full
+  full_load         13.437   100.0%
+  partial_load       7.976    59.4%
+  idle               2.404    17.9%
+
+Idle now passes, by 0.015 mW. The rotator of the first round added about 1,000 cells a link. The figures have no
+clock tree and no parasitics, and the activity is zero-delay, so they are estimates until the check runs on the
+routed netlist.

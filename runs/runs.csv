@@ -7,7 +7,7 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 04_early_crossings,2026-12-20,17facd5+,4_cts,,,,,,
 05_first_layout,2026-12-20,17facd5+,GDS,0.47,0.00,-0.24,0,0,3090986
 06_signoff_first_layout,2026-12-20,17facd5+,sign-off,-0.91,-3.14,-2.17,0,15,3090986
-10_idle_power,2026-12-20,f89df2d,synth,,,,,,
 11_contexts_size,2026-12-20,d60549f,synth,,,,,,
 12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685
 07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208
+10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,

@@ -26,8 +26,8 @@ checks; their misses stand in `signoff/pending`, with the figures of the second 
 | Output ports, placed (clocks still ideal) | 4.5 ns to the forwarded clock | -0.052 ns, pessimistic until the forwarded clock has its pad delay | `make flow-ci`, f89df2d |
 | Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | bench `full_load`, f89df2d |
 | Utilization | 52% | 52.0% planned, 50% after placement | `make flow-ci`, f89df2d |
-| Idle standard-cell power | at most 18% of full load | 19.3% (open) | `make power-check`, synthesized netlist, f89df2d |
-| Partial-load standard-cell power | at most 60% of full load | 59.9% | `make power-check`, synthesized netlist, f89df2d |
+| Idle standard-cell power | at most 18% of full load | 17.9% | `make power-check`, synthesized netlist, run 10 |
+| Partial-load standard-cell power | at most 60% of full load | 59.4% | `make power-check`, synthesized netlist, run 10 |
 | Flops behind a clock gate | at least 90% | 98.4% | `make gating-check`, f89df2d |
 | SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, f89df2d |
 | Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, f89df2d |
@@ -40,8 +40,8 @@ checks; their misses stand in `signoff/pending`, with the figures of the second 
 | Clocks, electrical rules | all pass | clock slew 379 ps, port skew, long-net slew (open) | sign-off, run 07, earlier RTL |
 
 The power figures come from the synthesized netlist with zero-delay activity and no clock tree or parasitics, so they
-are a first estimate. Idle power was 32.6% of full load before the aligner, FIFO write side and scheduler were
-reworked for it (`runs/`).
+are a first estimate, and idle passes by only 0.015 mW. Idle power was 32.6% of full load before two rounds of RTL
+changes for it (run 10).
 
 ## Building and testing
 
