@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685
 07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208
 10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,
+13_ci_097480d,2026-12-20,097480d,3_place,1.533,0.000,,,,2880456

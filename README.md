@@ -14,7 +14,7 @@ The picture is the routed layout of run 07, made from the RTL before the four-co
 ## Status
 
 The design is not signed off. The RTL, the reference model and bench, the constraints of all four modes and the flow
-through placement are in place on the current RTL (commit f89df2d), and every bench run passes. The flow continues
+through placement are in place on the current RTL (commit 097480d), and every bench run passes. The flow continues
 through scan, clock trees, routing and GDS. One whole sign-off run has been made, on the first layout of an earlier
 RTL (eight contexts, before the idle-power changes), and a second layout of that RTL had sign-off's timing and layout
 checks; their misses stand in `signoff/pending`, with the figures of the second layout, and the records in `runs/`.
@@ -22,10 +22,10 @@ checks; their misses stand in `signoff/pending`, with the figures of the second 
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at the slow corner, placed | within 5% of each period | core_clk +1.53 ns, link_clk +6.18 ns, spi_sclk +8.42 ns | `make flow-ci`, f89df2d |
-| Output ports, placed (clocks still ideal) | 4.5 ns to the forwarded clock | -0.052 ns, pessimistic until the forwarded clock has its pad delay | `make flow-ci`, f89df2d |
+| Setup at the slow corner, placed | within 5% of each period | core_clk +1.53 ns, link_clk +6.03 ns, spi_sclk +8.67 ns | `make ci`, 097480d |
+| Output ports, placed (clocks still ideal) | 4.5 ns to the forwarded clock | -0.054 ns, pessimistic until the forwarded clock has its pad delay | `make ci`, 097480d |
 | Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | bench `full_load`, f89df2d |
-| Utilization | 52% | 52.0% planned, 50% after placement | `make flow-ci`, f89df2d |
+| Utilization | 52% | 52.0% planned, 50% after placement | `make ci`, 097480d |
 | Idle standard-cell power | at most 18% of full load | 17.9% | `make power-check`, synthesized netlist, run 10 |
 | Partial-load standard-cell power | at most 60% of full load | 59.4% | `make power-check`, synthesized netlist, run 10 |
 | Flops behind a clock gate | at least 90% | 98.4% | `make gating-check`, f89df2d |
