@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208
 10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,
 13_ci_097480d,2026-12-20,097480d,3_place,1.533,0.000,,,,2880456
+08_third_layout,2026-12-20,da7a7a6,GDS,-0.865,,-3.56,0,0,

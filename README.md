@@ -7,9 +7,9 @@ packets with per-virtual-channel line state. Four line FIFOs, each on two 1024x3
 CSI-2 packets at one byte per 100 MHz core cycle. An SPI register bank and a March C- memory BIST complete the chip,
 which has a 67-pad ring.
 
-<img src="doc/images/andover_routed.png" width="320" alt="Routed chip of run 07: eight SRAMs in two columns, their read buses in two east-west corridors">
+<img src="doc/images/andover_routed.png" width="320" alt="Routed chip of run 08: eight SRAMs in two columns, their read buses in two east-west corridors">
 
-The picture is the routed layout of run 07, made from the RTL before the four-context and idle-power changes.
+The picture is the routed layout of run 08, made from the four-context RTL of da7a7a6, which sign-off has not yet judged.
 
 ## Status
 
