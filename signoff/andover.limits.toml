@@ -90,3 +90,9 @@ min = 1.0
 [[goal]]
 figure = "bench_lines_lost"
 max = 0.0
+
+# outline frozen with the RTL: the 2396.5 um square core that 52% utilization gives, inside the pad ring and seal
+# ring, makes a 3100 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 9610000.0
