@@ -36,6 +36,284 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Pad straps. The ring's own pad connection leaves only narrow stubs into the supply rails of the pad ring,
+# and not at every supply pad. Every core supply pad therefore gets a strap from its own pin on the inner
+# edge of the pad straight into its ring. The strap crosses the other net's ring or pad rail on the other
+# top layer, and keeps 5 um from the other net's shapes on its own layer.
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set top_via2 [$tech findVia TopVia2EWNS]
+set strap_keepout [expr {round(5.0 * $dbu)}]
+set via_pitch [expr {round(1.96 * $dbu)}]
+set via_edge [expr {round(1.0 * $dbu)}]
+
+proc shapes_of {net_name layer_name} {
+  global block
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A pin's shapes on one layer, placed: the pads stand in R0, MX, R90 or MXR90
+proc pin_shapes {inst pin_name layer_name} {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set x0 [$geometry xMin]
+      set y0 [$geometry yMin]
+      set x1 [$geometry xMax]
+      set y1 [$geometry yMax]
+      switch $orient {
+        R0 { lappend shapes [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]] }
+        MX { lappend shapes [list [expr {[$box xMin] + $x0}] [expr {[$box yMax] - $y1}] [expr {[$box xMin] + $x1}] [expr {[$box yMax] - $y0}]] }
+        R90 { lappend shapes [list [expr {[$box xMax] - $y1}] [expr {[$box yMin] + $x0}] [expr {[$box xMax] - $y0}] [expr {[$box yMin] + $x1}]] }
+        MXR90 { lappend shapes [list [expr {[$box xMin] + $y0}] [expr {[$box yMin] + $x0}] [expr {[$box xMin] + $y1}] [expr {[$box yMin] + $x1}]] }
+        default { error "Pad straps: [$inst getName] stands in $orient" }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Vias from TopMetal1 to TopMetal2 on a grid inside a rectangle, clear of the net's vias already there
+proc add_vias {swire rect} {
+  global top_via2 via_pitch via_edge
+  set existing {}
+  foreach other [[$swire getNet] getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia]} {
+        lappend existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lassign $rect x0 y0 x1 y1
+  set count 0
+  for {set x [expr {$x0 + $via_edge}]} {$x <= $x1 - $via_edge} {incr x $via_pitch} {
+    for {set y [expr {$y0 + $via_edge}]} {$y <= $y1 - $via_edge} {incr y $via_pitch} {
+      set room [list [expr {$x - $via_pitch}] [expr {$y - $via_pitch}] [expr {$x + $via_pitch}] [expr {$y + $via_pitch}]]
+      set clear 1
+      foreach box $existing {
+        if {[overlap $room $box] ne ""} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $top_via2 $x $y STRIPE
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# The pin shape nearest the core on a layer
+proc inner_pin {inst pin_name layer_name side} {
+  set best {}
+  foreach shape [pin_shapes $inst $pin_name $layer_name] {
+    lassign $shape x0 y0 x1 y1
+    set depth [dict get [dict create west $x1 east [expr {-$x0}] south $y1 north [expr {-$y0}]] $side]
+    if {$best eq "" || $depth > [lindex $best 0]} {
+      set best [list $depth $shape]
+    }
+  }
+  return [lindex $best 1]
+}
+
+set supply_pads [dict create sg13g2_IOPadVdd {VDD vdd VSS} sg13g2_IOPadVss {VSS vss VDD}]
+set strapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $supply_pads $master]} {
+    continue
+  }
+  lassign [dict get $supply_pads $master] net_name pin_name other
+  set box [$inst getBBox]
+  set distances [dict create \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  set upright [expr {$side in {south north}}]
+
+  # The ring runs on TopMetal2 along the north and south sides and on TopMetal1 along the others. The
+  # strap runs across the side, on the layer of the pad's inner pin where that reaches the ring without
+  # crossing the other net on the same layer: VDD's TopMetal2 pin everywhere, and VSS's TopMetal1 pin
+  # on the north and south sides, where the VSS ring is the inner one.
+  set ring_layer [expr {$upright ? "TopMetal2" : "TopMetal1"}]
+  set strap_layer [expr {$upright && $net_name eq "VSS" ? "TopMetal1" : "TopMetal2"}]
+  set pin_layer [expr {$net_name eq "VSS" ? "TopMetal1" : "TopMetal2"}]
+  set pin [inner_pin $inst $pin_name $pin_layer $side]
+  if {$pin eq ""} {
+    error "Pad straps: [$inst getName] has no $pin_name pin on $pin_layer"
+  }
+
+  # The ring side of this net beside the pad
+  set ring {}
+  foreach shape [shapes_of $net_name $ring_layer] {
+    lassign $shape x0 y0 x1 y1 type
+    if {$type ne "RING"} {
+      continue
+    }
+    if {$upright ? ($x1 - $x0 > $y1 - $y0 && $x0 < [$box xMax] && $x1 > [$box xMin]) \
+          : ($y1 - $y0 > $x1 - $x0 && $y0 < [$box yMax] && $y1 > [$box yMin])} {
+      set gap [expr {$upright ? abs($y0 + $y1 - [$box yMin] - [$box yMax]) : abs($x0 + $x1 - [$box xMin] - [$box xMax])}]
+      if {$ring eq "" || $gap < [lindex $ring end]} {
+        set ring [list $x0 $y0 $x1 $y1 $gap]
+      }
+    }
+  }
+  if {$ring eq ""} {
+    error "Pad straps: no $net_name ring beside [$inst getName]"
+  }
+  lassign $ring ring_x0 ring_y0 ring_x1 ring_y1
+
+  # Depth of the strap: from the inner pin to the far edge of the ring
+  lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+  switch $side {
+    west { set depth [list $pin_x0 $ring_x1] }
+    east { set depth [list $ring_x0 $pin_x1] }
+    south { set depth [list $pin_y0 $ring_y1] }
+    north { set depth [list $ring_y0 $pin_y1] }
+  }
+  lassign $depth depth_lo depth_hi
+
+  # Extent along the side: the pin less 5 um at each end, clear of the other net on the strap's layer
+  # and within the ring
+  if {$upright} {
+    set free [list [list [expr {max($pin_x0, $ring_x0) + 5 * $dbu}] [expr {min($pin_x1, $ring_x1) - 5 * $dbu}]]]
+  } else {
+    set free [list [list [expr {max($pin_y0, $ring_y0) + 5 * $dbu}] [expr {min($pin_y1, $ring_y1) - 5 * $dbu}]]]
+  }
+  set blockers [shapes_of $other $strap_layer]
+  if {$strap_layer eq $pin_layer} {
+    set other_pin [expr {$other eq "VDD" ? "vdd" : "vss"}]
+    set blockers [concat $blockers [pin_shapes $inst $other_pin $strap_layer]]
+  }
+  foreach shape $blockers {
+    lassign $shape x0 y0 x1 y1
+    if {$upright} {
+      lassign [list $x0 $x1 $y0 $y1] lo hi across_lo across_hi
+    } else {
+      lassign [list $y0 $y1 $x0 $x1] lo hi across_lo across_hi
+    }
+    # The strap ends on its ring, which the pdn spacing already keeps from the other ring
+    if {$across_hi <= $depth_lo || $across_lo >= $depth_hi} {
+      continue
+    }
+    set lo [expr {$lo - $strap_keepout}]
+    set hi [expr {$hi + $strap_keepout}]
+    set next {}
+    foreach interval $free {
+      lassign $interval a b
+      if {$hi <= $a || $lo >= $b} {
+        lappend next $interval
+        continue
+      }
+      if {$lo > $a} {
+        lappend next [list $a $lo]
+      }
+      if {$hi < $b} {
+        lappend next [list $hi $b]
+      }
+    }
+    set free $next
+  }
+  set span {}
+  foreach interval $free {
+    if {$span eq "" || [lindex $interval 1] - [lindex $interval 0] > [lindex $span 1] - [lindex $span 0]} {
+      set span $interval
+    }
+  }
+  if {$span eq "" || [lindex $span 1] - [lindex $span 0] < 10 * $dbu} {
+    error "Pad straps: no room for a strap at [$inst getName]"
+  }
+  lassign $span along_lo along_hi
+  set strap [expr {$upright ? [list $along_lo $depth_lo $along_hi $depth_hi] : [list $depth_lo $along_lo $depth_hi $along_hi]}]
+
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap STRIPE
+  if {$ring_layer ne $strap_layer} {
+    add_vias $swire [overlap $strap [lrange $ring 0 3]]
+  }
+  if {$pin_layer ne $strap_layer} {
+    add_vias $swire [overlap $strap $pin]
+  }
+  incr strapped
+}
+
+# Each core supply pad's own pin, queried on the top layers: the width of its net's special wiring that
+# lands on it, and the vias to wiring above or below it
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $supply_pads $master]} {
+    continue
+  }
+  lassign [dict get $supply_pads $master] net_name pin_name
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+    error "Pad straps: [$inst getName]/$pin_name is not on $net_name"
+  }
+  set landed {}
+  foreach layer_name {TopMetal1 TopMetal2} {
+    foreach pin [pin_shapes $inst $pin_name $layer_name] {
+      set width 0
+      set vias 0
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+            lassign $pin x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+              incr vias
+            }
+          } elseif {[[$box getTechLayer] getName] eq $layer_name} {
+            set common [overlap $pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            if {$common ne ""} {
+              lassign $common x0 y0 x1 y1
+              incr width [expr {[$box getDX] > [$box getDY] ? $y1 - $y0 : $x1 - $x0}]
+            }
+          }
+        }
+      }
+      if {$width > 0 || $vias > 0} {
+        lappend landed [format "%s %.1f um of wiring, %d vias" $layer_name [expr {$width / double($dbu)}] $vias]
+      }
+    }
+  }
+  if {[llength $landed] == 0} {
+    error "Pad straps: no $net_name wiring lands on [$inst getName]/$pin_name"
+  }
+  puts "Pad pin [$inst getName]/$pin_name on $net_name: [join $landed {; }]"
+}
+if {$strapped != 10} {
+  error "Pad straps: $strapped core supply pads strapped, expected five a rail"
+}
+
 # Every supply pin of a cell, SRAM or pad is on its net
 set open {}
 foreach inst [$block getInsts] {
