@@ -9,7 +9,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-NUM_CORES ?= 4
+# Placement, the trees and routing give other results at another thread count, so every flow stage runs on
+# exactly this many, in CI and in make signoff alike. Sign-off's own jobs do not change its results.
+override FLOW_THREADS := 8
+SIGNOFF_JOBS ?= 12
 DIE_SIDE := $(shell sed -n 's/^set die_side //p' flow/settings.tcl)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/andover
@@ -76,7 +79,7 @@ SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 
 $(BUILD)/%.digest: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $(INPUTS_$*); echo "$(SETTINGS_$*)"; } > $@.new
+	@{ sha256sum $(INPUTS_$*); echo "$(SETTINGS_$*) threads $(FLOW_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -85,7 +88,7 @@ $(BUILD)/synth/andover_chip.v: $(BUILD)/1_synth.digest
 	mkdir -p $(@D)
 	TMPDIR=/tmp /usr/bin/time -f "synth: %e s, %M kB" $(MAKE) -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
-	  ANDOVER_ROOT=$(CURDIR) ANDOVER_RTL="$(abspath $(RTL))" NUM_CORES=$(NUM_CORES) \
+	  ANDOVER_ROOT=$(CURDIR) ANDOVER_RTL="$(abspath $(RTL))" NUM_CORES=$(FLOW_THREADS) \
 	  $(abspath $(ORFS_RESULTS))/1_2_yosys.v > $(BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
 	tail -1 $(BUILD)/logs/1_synth.log
@@ -94,7 +97,7 @@ $(BUILD)/synth/andover_chip.v: $(BUILD)/1_synth.digest
 
 # OpenROAD stages, each from the database of the one before
 OPENROAD_STAGE = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen /usr/bin/time -f "$(1): %e s, %M kB" \
-  openroad -no_init -threads $(NUM_CORES) -exit flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+  openroad -no_init -threads $(FLOW_THREADS) -exit flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
   || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; tail -1 $(BUILD)/logs/$(1).log
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.digest
@@ -221,7 +224,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(BUILD)/final/andover_chip.v CHECK_SPEF=$(BUILD)/
   CHECK_PLACED_DB=$(BUILD)/final/andover_chip.odb CHECK_DB=$(BUILD)/final/andover_chip.odb
 OWN_CHECKS := power-check gating-check sram-idle-check reset-x-check utilization scan-check ir-check checks-bad
 signoff: layout
-	status=0; signoff run signoff/andover.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run signoff/andover.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS) || status=1; exit $$status
 
 # Floorplan and scan targets on the placed chip
@@ -250,7 +253,7 @@ model:
 
 # Bench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/andover.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+	signoff run signoff/andover.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The test command: the bench checks, the flow through global placement with its floorplan
 # check, and sign-off's early constraint check on the placed database

@@ -31,9 +31,12 @@ report_worst_slack -min
 if {[file tail $::env(SDC_FILE)] eq "func.sdc"} {
   set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
 }
+# Run 17 met setup here by 0.04 ns and missed it by 0.85 ns on seven endpoints once routed and extracted,
+# mostly behind the long register-bank nets that the wire-length limit now buffers. A margin of 0.3 ns
+# covers the rest of that step on most paths, and the repair on routed wires takes what is left.
 if {$corner eq "slow"} {
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
 
 # Detailed routing and the repair on routed wires moved hold by up to 0.12 ns from this estimate

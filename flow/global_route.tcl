@@ -76,7 +76,7 @@ report_worst_slack -min
 # then setup and hold, each followed by legalizing and rerouting only what moved. The outputs' hold stays with
 # sign-off, as at the trees.
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

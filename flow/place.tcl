@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # repair_design leaves a net that case analysis holds constant alone, so the scan enable, which reaches
 # every flop, is repaired with the test controls free and then held low again as in the func mode
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # A repair buffer left over a macro or a blocked gap may lie a macro's height from the nearest free row

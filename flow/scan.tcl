@@ -361,7 +361,7 @@ detailed_placement -max_displacement {300 60}
 check_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement

@@ -39,6 +39,11 @@ set ring_offset 2.0
 # Placement density in the free areas
 set place_density 0.60
 
+# Longest signal wire between buffers. The estimate gives 0.17 fF/um, so 1,000 um and eight pins come to
+# about 215 fF against the Liberty limit of 300 fF, which leaves 30% for routed detours; run 17 found
+# 315 fF to 413 fF on nets up to 2 mm long. Wire resistance adds about 0.2 ns of slew at that length.
+set max_wire_length 1000
+
 # Signal routing
 set signal_layers {Metal2 Metal5}
 
