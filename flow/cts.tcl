@@ -27,7 +27,8 @@ foreach clock {link_clk spi_sclk} {
   }
 }
 
-# Each mux beside its pad and each root gate beside its root, so the gates cut in ahead of the tree. The
+# Each mux beside its pad, and each root gate and ungated register beside its root, so the gates cut in
+# ahead of the tree and the part of each tree that runs at idle is a few buffers at the root. The
 # legalizer spreads them out from the point given.
 set core [$block getCoreArea]
 proc beside {inst point} {
@@ -51,14 +52,22 @@ dict for {clock root} $roots {
     set point [center $driver]
   }
   set gates 0
+  set registers 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set cell [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[string match sg13g2_slgcp_* $cell]} {
       beside $inst $point
       incr gates
+    } elseif {[string match sg13g2_*df* $cell]} {
+      beside $inst $point
+      incr registers
     }
   }
-  puts "CTS: $clock tree from [$driver getName], $gates root gates beside it"
+  puts "CTS: $clock tree from [$driver getName], $gates root gates and $registers ungated registers beside it"
 }
 detailed_placement
 check_placement
@@ -93,10 +102,13 @@ check_placement
 
 # Tree: IHP's fanout limit of 8 binds the leaves and the root too. The root nets keep the default rule,
 # since repair after a tree with non-default rules has stopped on ODB-0445.
+# Gates and macros are not balanced against the registers of the same net, and no dummy loads are added:
+# both would put cells that toggle at idle on the always-on nets. The ungated registers take the early clock,
+# and hold on their paths into the gated branches is repaired with data-path buffers.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -delay_buffer_derate 0.0 -dont_use_dummy_load
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -356,6 +368,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -364,7 +377,7 @@ report_worst_slack -min
 # clock takes the slow corner's latency against fast data, so the outputs' hold is left to the single-corner
 # check at sign-off, where the shared tree leaf gives it a margin.
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.15
 detailed_placement

@@ -18,7 +18,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # Pads by side, west and east from the bottom up, south and north from the left
 set sides {
   IO_WEST {
-    iovdd_west_0 link1_data_0 link1_data_1 link1_data_2 link1_data_3 link1_ctl vss_west_0 link_clk
+    iovdd_west_0 link_clk link1_data_0 link1_data_1 link1_data_2 link1_data_3 link1_ctl vss_west_0
     vdd_west_0 link0_ctl link0_data_0 link0_data_1 link0_data_2 link0_data_3 iovss_west_0
   }
   IO_SOUTH {

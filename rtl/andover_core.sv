@@ -37,6 +37,7 @@ module andover_core #(
   logic                   link_gate_force;
   logic                   link_root_clk;
   logic                   spi_root_clk;
+  logic                   test_clk;
   logic                   core_rst_n;
   logic                   link_rst_n;
 
@@ -134,16 +135,25 @@ module andover_core #(
   // Clock roots and resets
   assign test_enable = scan_en & test_mode;
 
+  // The test branch of core_clk runs only in test mode, so its long run to the link_clk and spi_sclk muxes is
+  // quiet in operation. test_mode is static, set before the clocks start.
+  clock_gate u_test_clock_gate (
+    .clk_in      (core_clk),
+    .enable      (test_mode),
+    .test_enable (1'b0),
+    .clk_out     (test_clk)
+  );
+
   clock_mux u_link_clock_mux (
     .clk_func    (link_clk),
-    .clk_test    (core_clk),
+    .clk_test    (test_clk),
     .select_test (test_mode),
     .clk_out     (link_root_clk)
   );
 
   clock_mux u_spi_clock_mux (
     .clk_func    (spi_sclk),
-    .clk_test    (core_clk),
+    .clk_test    (test_clk),
     .select_test (test_mode),
     .clk_out     (spi_root_clk)
   );
