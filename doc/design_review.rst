@@ -110,6 +110,61 @@ that covers it. A second reading of the plan later added the rows R2-1 to R2-4.
        26-bit header ECC.
      - bench ``remap``: channels above 3 end to end
 
+Clock architecture for idle power
+---------------------------------
+
+The clocking change for idle power (root gates and ungated flops beside each root, no balancing of gates against
+flops, a gate on the test branch of ``core_clk``, ``link_clk`` at the southwest corner, ``rst_n`` held high in test
+mode) had the same kind of review, against the requirements and the changed specification alone, with the measured
+clock power of run 17 per tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - From run 17's clock power, removing the ungated trunk buffers (1.46 mW) leaves idle at 18.2% to 19.2% of full
+       load at best and partial load near 66%, because the open link branches and the ungated flops stay.
+     - serious
+     - Measure clock and data power of all three workloads on the routed netlist, and cut the delay buffers and dummy
+       loads of the open link branches too, which the tree builder no longer inserts.
+     - ``make power-check`` and ``make clock-power`` on each layout
+   * - CR-2
+     - Without balancing, the four links' capture flops hang on branches of different length from the corner, and their
+       spread can break the 0.6 ns limit of the link port registers.
+     - serious
+     - The link branches are compared after the trees are built; delay cells go ahead of an early link's root-gate
+       driver where needed.
+     - sign-off ``clocks`` (port registers) in ``func`` at every corner
+   * - CR-3
+     - The specification let a link's root gate close while the link was held, so a register access to a held link
+       would find its port unclocked.
+     - serious
+     - None in the RTL, which already opens the gate while a request is pending. The specification now says so.
+     - bench ``resets`` and ``contexts``: register access to a held link
+   * - CR-4
+     - The specification called the pointer synchronizers ungated, while they sit behind a gate that the write side's
+       wake level opens. A flush that cleared the pointer and the wake level together could close that gate early.
+     - serious
+     - None in the RTL, which keeps the gate open while a flush is pending and the pointer is not zero. The
+       specification now says so.
+     - bench ``resets``: link and datapath reset in mid-packet
+   * - CR-5
+     - The floorplan document still placed ``link_clk`` in the middle of the west side.
+     - minor
+     - Floorplan document brought up to date.
+     - CI floorplan check of the pad sides
+   * - CR-6
+     - After test mode the reset synchronizers and the link and flush holds contain pattern data.
+     - minor
+     - The test procedure ends with a low pulse on ``rst_n`` with ``test_mode`` low.
+     - none; a procedure statement in the specification and integration notes
+
 Status of the covering runs
 ---------------------------
 

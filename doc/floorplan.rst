@@ -75,8 +75,9 @@ fill on both sides. This matters for the supply pads, some of which break the ki
      - 246.0
      - 166.0
 
-On the west side ``link1_*`` lies in the lower half and ``link0_*`` in the upper half, with ``link_clk`` between
-them and a core supply pad on either side of it. On the east side ``out1_*`` lies in the lower half and ``out0_*`` in
+On the west side ``link1_*`` lies in the lower half and ``link0_*`` in the upper half, with the core supply pads
+between them. ``link_clk`` is the lowest signal pad of the side, next to the southwest corner, where its trunk to the
+two west receivers and the two south receivers is shortest. On the east side ``out1_*`` lies in the lower half and ``out0_*`` in
 the upper half, each output's clock pad in the middle of its eight data pads, and an I/O supply pair inside each
 group of ten output drivers. ``core_clk`` sits in the middle of the north side between the core supply pads. The
 north side has no I/O supplies of its own, since the ring's I/O rails join all four sides by abutment.
@@ -147,7 +148,7 @@ Clocking
 
 The three clocks enter on different sides, and each tree serves its own part of the data path:
 
-- ``link_clk`` enters in the middle of the west side. After the test mux and a root gate per link it clocks the
+- ``link_clk`` enters at the bottom of the west side. After the test mux and a root gate per link it clocks the
   receivers in the west and south bands and the FIFO write sides in the pin channels (the SRAMs' A ports).
 - ``core_clk`` enters in the middle of the north side. It clocks the FIFO read sides in the channels (B ports and
   BIST ports), the scheduler, the builders, the register bank and the BIST, each behind its own root gate.
@@ -156,7 +157,15 @@ The three clocks enter on different sides, and each tree serves its own part of 
   of each output's data pads, so the board sees clock and data from neighbouring drivers.
 
 In test mode the muxes at the roots of the ``link_clk`` and ``spi_sclk`` trees select ``core_clk``, so every flop
-shifts on the one test clock.
+shifts on the one test clock. The test branch of ``core_clk`` leaves the root through a gate that only ``test_mode``
+opens, so its run to the two muxes is quiet in operation.
+
+Each tree's root gates are moved beside the root before the trees are built: the ``core_clk`` ones beside its pad,
+the ``link_clk`` ones beside the test mux at the southwest corner. The tree builder does not balance gates and macros
+against the flops of the same net and adds no dummy loads, so no delay buffer sits on an always-on net. The ungated
+flops take an early clock, and hold repair pads their paths into the gated branches. The ungated flops themselves
+stay where placement put them, beside the logic they serve: moved beside the root in run 18, their nets and scan hops
+added 0.6 m of wire and overflowed global routing between the ``core_clk`` pad and the scheduler.
 
 Power grid
 ----------
@@ -186,10 +195,12 @@ Power grid
      - 6 between the rings
 
 The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4, which the core grid never touches, so
-the Metal5 straps cross them. The ring is joined to the pads by TopMetal2 straps over the west and east pads, whose
-supply rails stop below TopMetal2. All pads share the core and I/O supply rails by abutment, so the five VDD and five
-VSS pads feed the ring through those rails. The north and south pads have no strap of their own. IOVDD and IOVSS
-exist only in the pad ring.
+the Metal5 straps cross them. All pads share the core and I/O supply rails by abutment, and the ring's own pad
+connection joins it to those rails with narrow stubs at some of the pads. Each of the five VDD and five VSS pads also
+has a strap of its own from its inner pin straight into its ring, 15 to 55 um wide, on TopMetal2 from the VDD pins
+and on the top layer that crosses the other net's ring from the VSS pins, with TopVia2 arrays where it changes layer.
+A query of each pad's supply pin in the grid stage reports the wiring and vias that land on it and stops the flow if
+a pad has none. IOVDD and IOVSS exist only in the pad ring.
 
 Scan chains
 -----------

@@ -336,7 +336,8 @@ Flush handshake, per link, all in the core domain except where named:
 
 Clock gates sit in the unit whose flops they clock, and take the ungated clock of their tree, so the flow can place them
 beside the root. ``andover_core`` holds the four ``link_clk`` root gates, opened by an ungated flop while the link's
-receiver or write side is not held, and closed four cycles after both are held. ``line_sched`` holds its common gate
+receiver or write side is not held or a register request to the link is pending, and closed four cycles after both
+are held and every request is answered. ``line_sched`` holds its common gate
 and the four read-side gates, and drives ``rd_clk[N]`` to each ``line_fifo``. ``csi2_tx`` holds its gate and drives
 ``out_clk``. ``spi_regs`` holds the register bank gate and ``mbist`` the BIST gate. Each gate's enable comes from an
 ungated flop in its unit that decides one cycle ahead. Every gate's ``test_enable`` is ``scan_en AND test_mode``.
@@ -377,8 +378,20 @@ insertion delay, through the wrapper ``clock_gate`` (``sg13g2_slgcp_1``). The ``
 the scheduler, each builder, each FIFO read side with its B port, the register bank and the BIST. The ``link_clk`` tree
 has one root gate per link, and each receiver has second-level gates for its parser and contexts and for its FIFO
 write side. A root gate is clocked about a branch's insertion delay earlier than the flops, so every root gate's enable
-comes straight from an ungated flop that decides one cycle ahead. Only such wake-up flops, the pointer synchronizers and
-the reset synchronizers stay ungated.
+comes straight from an ungated flop that decides one cycle ahead. Only such wake-up flops, the flush handshake flops and
+the reset synchronizers stay ungated. The committed-pointer synchronizers of each read side sit behind a gate that
+the write side's wake level opens, and that a flush keeps open until the cleared pointer has passed.
+
+The part of each tree that runs at idle is kept small. Before the trees are built, every root gate is placed beside
+its tree's root. The ``link_clk`` pad is the lowest signal pad of the west side, next to the southwest corner, so its
+trunk to the four receivers is as short as the pad ring allows. The tree builder does not balance the gates and macros
+on a net against the flops on the same net, and adds no dummy loads, since both would put cells that toggle at idle
+on the always-on nets. The four links' branches are compared at their capture flops after the trees are built, and
+an early link gets delay cells ahead of its root-gate driver, since those flops are the link port registers. The ungated flops therefore take an earlier clock than the gated branches, by up to the
+insertion delay below a gate, and hold on their paths into the gated branches is repaired with data-path buffers,
+which are quiet at idle. The test branch of ``core_clk``, which feeds the test muxes of the ``link_clk`` and
+``spi_sclk`` trees, passes through its own gate that only ``test_mode`` opens, so its run across the core stops in
+operation.
 
 ``rst_n`` asserts asynchronously, and the core and link domains each release their copy through ``reset_sync``. The
 SPI shift logic is cleared while ``rst_n`` is low or ``spi_cs_n`` is high. No reset ever clears one side of a FIFO's
@@ -416,7 +429,11 @@ synchronizers are bypassed and ``rst_n`` acts directly.
      - one capture pulse
 
 In test mode a ``clock_mux`` at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
-shifts on one clock. Scan enable at each flop is ``scan_en AND test_mode``.
+shifts on one clock. Scan enable at each flop is ``scan_en AND test_mode``. The tester holds ``rst_n`` high through
+shift and capture, because in test mode ``rst_n`` bypasses the reset synchronizers and a low level would clear every
+flop with a reset, the chains included. Both test-mode constraints set it by case analysis, and the scan shift
+simulation holds it high too. After test mode the reset synchronizers and the link and flush holds contain pattern
+data, so ``rst_n`` must be pulsed low with ``test_mode`` low before normal operation.
 
 Budgets
 -------

@@ -27,9 +27,10 @@ foreach clock {link_clk spi_sclk} {
   }
 }
 
-# Each mux beside its pad, and each root gate and ungated register beside its root, so the gates cut in
-# ahead of the tree and the part of each tree that runs at idle is a few buffers at the root. The
-# legalizer spreads them out from the point given.
+# Each mux beside its pad and each root gate beside its root, so the gates cut in ahead of the tree. The
+# legalizer spreads them out from the point given. The ungated flops stay where placement put them: moved
+# beside the root as well, their nets and scan hops added 0.6 m of wire and overflowed global routing between
+# the core_clk pad and the scheduler (run 18).
 set core [$block getCoreArea]
 proc beside {inst point} {
   global core
@@ -52,22 +53,14 @@ dict for {clock root} $roots {
     set point [center $driver]
   }
   set gates 0
-  set registers 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    if {[string match sg13g2_slgcp_* $cell]} {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
       beside $inst $point
       incr gates
-    } elseif {[string match sg13g2_*df* $cell]} {
-      beside $inst $point
-      incr registers
     }
   }
-  puts "CTS: $clock tree from [$driver getName], $gates root gates and $registers ungated registers beside it"
+  puts "CTS: $clock tree from [$driver getName], $gates root gates beside it"
 }
 detailed_placement
 check_placement
@@ -368,6 +361,51 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Link branches. The tree builder balances no branch against another, so the four links' capture flops, which
+# are the link port registers, can lie apart by their trunks from the corner. A delay cell ahead of an early
+# link's root-gate driver brings its mean arrival within 0.15 ns of the latest link's.
+proc capture_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[regexp {g_link\[([0-3])\]\.u_rx/u_capture\.} $name -> link]} {
+      dict lappend arrivals $link [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    }
+  }
+  set means {}
+  dict for {link values} $arrivals {
+    dict set means $link [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set link_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [capture_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {link mean} $means {
+    if {$latest - $mean > 0.15} {
+      dict set early $link [expr {$latest - $mean}]
+    }
+  }
+  puts "CTS: link capture arrivals [dict map {link mean} $means {format %.3f $mean}]"
+  if {[dict size $early] == 0} {
+    break
+  }
+  dict for {link gap} $early {
+    set gate [$block findInst "u_core/g_link\\\[$link\\\].u_link_gate.u_cell"]
+    set net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    buffer_loads $net $loads $master link_branch_delay_$link_delays [center $gate]
+    [$block findNet link_branch_delay_${link_delays}_out] setSigType CLOCK
+    incr link_delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "CTS: $link_delays delay cells ahead of the link root-gate drivers"
 
 report_worst_slack -max
 report_worst_slack -min

@@ -16,55 +16,30 @@ module csi2_header_ecc (
   logic        check_match;
   logic        single;
 
-  function automatic logic [5:0] column(input logic [4:0] index);
-    case (index)
-      5'd0:  column = 6'h07;
-      5'd1:  column = 6'h0B;
-      5'd2:  column = 6'h0D;
-      5'd3:  column = 6'h0E;
-      5'd4:  column = 6'h13;
-      5'd5:  column = 6'h15;
-      5'd6:  column = 6'h16;
-      5'd7:  column = 6'h19;
-      5'd8:  column = 6'h1A;
-      5'd9:  column = 6'h1C;
-      5'd10: column = 6'h23;
-      5'd11: column = 6'h25;
-      5'd12: column = 6'h26;
-      5'd13: column = 6'h29;
-      5'd14: column = 6'h2A;
-      5'd15: column = 6'h2C;
-      5'd16: column = 6'h31;
-      5'd17: column = 6'h32;
-      5'd18: column = 6'h34;
-      5'd19: column = 6'h38;
-      5'd20: column = 6'h1F;
-      5'd21: column = 6'h2F;
-      5'd22: column = 6'h37;
-      5'd23: column = 6'h3B;
-      5'd24: column = 6'h3D;
-      default: column = 6'h3E;
-    endcase
-  endfunction
+  logic [5:0]  columns [26];
+
+  // Each data bit's syndrome column is the ECC of that bit alone
+  for (genvar bit_index = 0; bit_index < 26; bit_index++) begin : g_column
+    header_ecc_gen u_column (
+      .data (26'd1 << bit_index),
+      .ecc  (columns[bit_index])
+    );
+  end
 
   assign covered = {header[31:30], header[23:0]};
 
   // Syndrome
-  always_comb begin
-    check = '0;
-    for (int i = 0; i < 26; i++) begin
-      if (covered[i]) begin
-        check = check ^ column(5'(i));
-      end
-    end
-  end
+  header_ecc_gen u_check (
+    .data (covered),
+    .ecc  (check)
+  );
 
   assign syndrome = header[29:24] ^ check;
 
   // Classification and correction
   always_comb begin
     for (int i = 0; i < 26; i++) begin
-      data_match[i] = (syndrome == column(5'(i)));
+      data_match[i] = (syndrome == columns[i]);
     end
   end
 

@@ -291,43 +291,19 @@ module packet_parser (
 
   // Reset and hold leave the parser desynchronized, like a lock loss, so a lock gained inside a packet never
   // takes payload bytes for a header
+  localparam logic [45:0] CLEARED = {ZEROS, 2'd0, 1'b0, 1'b0, 1'b0, 1'b0, 3'd0, 16'd0, 16'd0, 1'b0, 1'b1};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= ZEROS;
-      header_index <= '0;
-      header_bad   <= 1'b0;
-      packet_bad   <= 1'b0;
-      first_header <= 1'b0;
-      skipping     <= 1'b0;
-      zero_count   <= '0;
-      remaining    <= '0;
-      crc          <= '0;
-      short_end    <= 1'b0;
-      desync       <= 1'b1;
+      {state, header_index, header_bad, packet_bad, first_header, skipping, zero_count, remaining, crc, short_end,
+       desync} <= CLEARED;
     end else if (hold) begin
-      state        <= ZEROS;
-      header_index <= '0;
-      header_bad   <= 1'b0;
-      packet_bad   <= 1'b0;
-      first_header <= 1'b0;
-      skipping     <= 1'b0;
-      zero_count   <= '0;
-      remaining    <= '0;
-      crc          <= '0;
-      short_end    <= 1'b0;
-      desync       <= 1'b1;
+      {state, header_index, header_bad, packet_bad, first_header, skipping, zero_count, remaining, crc, short_end,
+       desync} <= CLEARED;
     end else begin
-      state        <= state_next;
-      header_index <= header_index_next;
-      header_bad   <= header_bad_next;
-      packet_bad   <= packet_bad_next;
-      first_header <= first_header_next;
-      skipping     <= skipping_next;
-      zero_count   <= zero_count_next;
-      remaining    <= remaining_next;
-      crc          <= crc_next;
-      short_end    <= short_end_next;
-      desync       <= desync_next;
+      {state, header_index, header_bad, packet_bad, first_header, skipping, zero_count, remaining, crc, short_end,
+       desync} <= {state_next, header_index_next, header_bad_next, packet_bad_next, first_header_next, skipping_next,
+                   zero_count_next, remaining_next, crc_next, short_end_next, desync_next};
     end
   end
 

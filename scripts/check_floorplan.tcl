@@ -26,16 +26,8 @@ if {[lsort -unique -real [lmap {link pair} $macro_pairs {lindex $pair 0}]] ne $p
 }
 
 set design $::env(CHECK_DB)
-if {[file extension $design] eq ".def"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $design
-} else {
-  read_db $design
-}
+source scripts/read_design.tcl
+read_design $design
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,16 +14,8 @@ if {![file readable $design]} {
   puts "Error: cannot read $design"
   exit 1
 }
-if {[file extension $design] eq ".def"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $design
-} else {
-  read_db $design
-}
+source scripts/read_design.tcl
+read_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
