@@ -78,7 +78,8 @@
       "+test=contexts",
       "+test=resets",
       "+test=spi",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=stopped_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,13 +44,39 @@ def link_register(link, name, ctx=0):
     return 0x100 * (link + 1) + LINK_OFFSETS[name] + ctx
 
 
+def port_request(address):
+    """(link, known) for an address served through a link's register port, else None.
+
+    REMAP lives in the core domain. For unlisted offsets and contexts beyond the last one the documents do not say
+    whether a request crosses, so they are reported as unknown.
+    """
+    link = (address >> 8) - 1
+    if not 0 <= link < 4:
+        return None
+    offset = address & 0xFF
+    if offset <= LINK_OFFSETS["LOCK_LOSSES"]:
+        return link, True
+    base, ctx = offset & 0xF0, offset & 0x0F
+    if base == LINK_OFFSETS["REMAP"] and ctx < VC_CONTEXTS:
+        return None
+    if base in (LINK_OFFSETS["CTX_BIND"], LINK_OFFSETS["CTX_FRAME"], LINK_OFFSETS["CTX_ERRORS"]) and ctx < VC_CONTEXTS:
+        return link, True
+    return link, False
+
+
+def pack_name(name):
+    assert len(name) <= 15
+    packed = int.from_bytes(name.encode().rjust(15, b"\0"), "big")
+    return packed >> 96, packed >> 64 & 0xFFFFFFFF, packed >> 32 & 0xFFFFFFFF, packed & 0xFFFFFFFF
+
+
 # script operations, shared with the bench top
 OP = {
     "START_LINKS": 0x01, "WAIT_POS": 0x02, "WAIT_NS": 0x03, "SPI_WRITE": 0x04, "SPI_READ": 0x05,
     "SPI_RANGE": 0x06, "SPI_POLL": 0x07, "CHIP_RESET": 0x08, "PAUSE": 0x09, "RESUME": 0x0A,
     "WAIT_OUT_HDR": 0x0B, "WAIT_DRAIN": 0x0C, "CHECK_LATENCY": 0x0D, "EDGE_MARK": 0x0E,
     "CHECK_NO_EDGES": 0x0F, "CHECK_QUIET": 0x10, "LINK_CLOCK": 0x11, "FIGURES": 0x12, "WAIT_SENT": 0x13,
-    "CONTINUE": 0x14, "WAIT_EDGE": 0x15, "END": 0xFF,
+    "CONTINUE": 0x14, "WAIT_EDGE": 0x15, "MARK": 0x16, "WAIT_LINE": 0x17, "END": 0xFF,
 }
 
 # expected entry flags, shared with the output monitor
@@ -86,6 +112,8 @@ class Scenario:
         self.extra_events = [[] for _ in range(4)]
         self.line_tags = [0] * 4
         self.corrected_read = set()
+        self.requests = [0] * 4
+        self.stopped = False
         self.rendered = False
         self.rx_a = None
         self.rx_b = None
@@ -114,24 +142,61 @@ class Scenario:
 
     def wait_ns(self, ns, note=""):
         self.op("WAIT_NS", 0, ns, note=note or f"wait {ns} ns")
-        self.cursor += ns // 20
+        self.advance(ns // 20)
+
+    def advance(self, records):
+        # no link records pass while link_clk is stopped
+        if not self.stopped:
+            self.cursor += records
+
+    def count_request(self, address, repeated=False):
+        """Counts the toggles of each link's register request since the last chip reset; None once unknown."""
+        target = port_request(address)
+        if target is None:
+            return
+        link, known = target
+        if self.requests[link] is not None:
+            self.requests[link] = self.requests[link] + 1 if known and not repeated else None
 
     def write(self, address, data, note="", clocks=64, cs_at_fall=False, command=0x02):
         self.op("SPI_WRITE", address, data, clocks, (command << 8) | int(cs_at_fall),
                 note=note or f"write 0x{address:04x} = 0x{data:x}")
-        self.cursor += SPI_RECORDS if clocks == 64 else SPI_RECORDS * clocks // 64 + 5
+        if clocks == 64 and command == 0x02:
+            self.count_request(address)
+        self.advance(SPI_RECORDS if clocks == 64 else SPI_RECORDS * clocks // 64 + 5)
 
     def read(self, address, expected, mask=0xFFFFFFFF, note=""):
         self.op("SPI_READ", address, expected, mask, 0, note=note or f"read 0x{address:04x}")
-        self.cursor += SPI_RECORDS
+        self.count_request(address)
+        self.advance(SPI_RECORDS)
 
     def read_range(self, address, low, high, note=""):
         self.op("SPI_RANGE", address, low, high, 0, note=note or f"read 0x{address:04x} in range")
-        self.cursor += SPI_RECORDS
+        self.count_request(address)
+        self.advance(SPI_RECORDS)
 
     def poll(self, address, expected, mask, timeout_us, note=""):
         self.op("SPI_POLL", address, expected, mask, timeout_us, note=note or f"poll 0x{address:04x}")
-        self.cursor += SPI_RECORDS
+        self.count_request(address, repeated=True)
+        self.advance(SPI_RECORDS)
+
+    def link_clock(self, running, delay_ns=0, note=""):
+        """Stops or starts link_clk, at once or `delay_ns` after this step, while the following steps run."""
+        self.op("LINK_CLOCK", int(running), delay_ns,
+                note=note or ("link_clk " + ("runs" if running else "stopped")
+                              + (f" {delay_ns} ns after this step" if delay_ns else "")))
+        self.stopped = not running
+
+    def wait_edge(self, link, record, note=""):
+        self.op("WAIT_EDGE", link, record, note=note or f"link {link} at record {record}")
+        self.cursor = max(self.cursor, record)
+
+    def mark(self, name, note=""):
+        self.op("MARK", *pack_name(name), note=note or f"MARK {name}")
+
+    def wait_line(self, output, count, timeout_us=200, note=""):
+        self.op("WAIT_LINE", output, count, timeout_us,
+                note=note or f"output {output} has started {count} line" + ("s" if count > 1 else ""))
 
     def bind(self, link, ctx, vc, enable=True, note=""):
         value = vc << 4 | int(enable)
@@ -212,11 +277,27 @@ class Scenario:
 
     def continue_with(self, name):
         """Runs the case `name` after this one, from a chip reset, in the same bench run."""
-        packed = int.from_bytes(name.encode().rjust(15, b"\0"), "big")
-        assert self.ops[-1][0] == OP["END"] and len(name) <= 15
-        self.ops.insert(len(self.ops) - 1, [OP["CONTINUE"], packed >> 96, packed >> 64 & 0xFFFFFFFF,
-                                            packed >> 32 & 0xFFFFFFFF, packed & 0xFFFFFFFF,
-                                            f"chip reset, then the {name} case"])
+        assert self.ops[-1][0] == OP["END"]
+        self.ops.insert(len(self.ops) - 1, [OP["CONTINUE"], *pack_name(name), f"chip reset, then the {name} case"])
+
+    def chip_reset_state(self, record):
+        """rst_n clears the bindings, the remap entries and the register request toggles."""
+        for link in range(4):
+            for ctx in range(self.contexts):
+                if self.bind_values[link][ctx]:
+                    self.binds[link].append((record, ctx, 0))
+                    self.bind_values[link][ctx] = 0
+        if self.out_timeline[-1][1] != 3:
+            self.out_timeline.append((record, 3))
+        self.requests = [0] * 4
+
+    def request_parity(self, parities, note="sets the parity of link register requests"):
+        """Reads CTX_BIND[0] of each link whose request count since the last chip reset is not of the given
+        parity."""
+        for link, parity in enumerate(parities):
+            assert self.requests[link] is not None, f"{self.name}: link {link} request count unknown"
+            if self.requests[link] % 2 != parity:
+                self.read(link_register(link, "CTX_BIND"), self.bind_values[link][0], note=f"link {link} {note}")
 
     # windows where the model cannot say whether a packet survives
 
@@ -232,7 +313,7 @@ class Scenario:
                            if start <= self.record_estimate(link, 8 * block) <= end]
                 if flagged:
                     self.realign(link, self.record_estimate(link, 8 * (max(flagged) + 1)))
-            if kind in ("link", "chip"):
+            if kind in ("link", "chip", "stopped"):
                 self.extra_events[link].append((start, "blind", end))
                 self.extra_events[link].append((start, "clear", None))
             if kind == "lock":
@@ -359,17 +440,28 @@ class Scenario:
                         assert packet.dropped == before, f"{self.name}: link {link} admission is one word from a bound"
                     packet.dropped = before
             marks = sorted(self.tx[link].marks)
+            # The head register takes a packet once its header word is visible, and the packet ahead has left.
+            # A discard steps over one word per core cycle, but never past the committed pointer.
+            free = 0
             for packet in stored:
                 if packet.dropped:
                     continue
-                head = packet.first_record if packet.last_record is None else packet.last_record
-                head += packet.words + 30
+                last = packet.first_record if packet.last_record is None else packet.last_record
+                committed = last + packet.words + 30
+                head = max(last + 30, free)
                 for start, end in spans:
                     if start <= head < end:
                         head = end
                 enabled = self.enabled_at(link, packet.ctx, head)
-                if self.enable_changes_near(link, packet.ctx, head):
-                    raise AssertionError(f"{self.name}: link {link} context {packet.ctx} enable changes near a head")
+                if not enabled:
+                    free = max(head + packet.words // 2 + 30, committed)
+                    during = (head + 150, free - 150)
+                else:
+                    free = head + (len(output_packet(packet, 0)) + 2) // 2
+                    during = None
+                if self.enable_changes_near(link, packet.ctx, head, during) and not self.overlaps(packet, link):
+                    raise AssertionError(f"{self.name}: link {link} context {packet.ctx} enable changes near the head "
+                                         f"at {head}")
                 if not enabled:
                     packet.discarded = True
                     self.discarded[link] += 1
@@ -398,12 +490,14 @@ class Scenario:
                 value = bind
         return value & 1
 
-    def enable_changes_near(self, link, ctx, record):
+    def enable_changes_near(self, link, ctx, record, during=None):
+        """An enable change close to the time a head is taken; one made while the head is discarded is fine."""
         previous = 0
         for time, bound_ctx, bind in sorted(self.binds[link]):
             if bound_ctx != ctx:
                 continue
-            if (bind ^ previous) & 1 and time - 700 <= record <= time + 300:
+            inside = during is not None and during[0] <= time <= during[1]
+            if (bind ^ previous) & 1 and time - 700 <= record <= time + 300 and not inside:
                 return True
             previous = bind
         return False
@@ -466,6 +560,20 @@ def line_end_records(scenario, link):
     return [packet.last_record for packet in scenario.tx[link].packets if packet.long]
 
 
+def loaded_window(scenario, links, outputs):
+    """Power window marks: from the moment every link sends a line and every output has started one, to the end of
+    the first link's last line."""
+    lines = {link: [packet for packet in scenario.tx[link].packets if packet.long] for link in links}
+    for link in links:
+        scenario.wait_pos(link, lines[link][0].first_record + 100, f"link {link} sends its first line")
+    for output in outputs:
+        scenario.wait_line(output, 1)
+    scenario.mark("power_start", "links and outputs busy")
+    link = min(links, key=lambda link: lines[link][-1].last_record)
+    scenario.wait_pos(link, lines[link][-1].last_record, f"link {link} ends its last line")
+    scenario.mark("power_end", "end of the steady traffic")
+
+
 # scenarios
 
 def full_load():
@@ -478,6 +586,7 @@ def full_load():
         frame_of_lines(sc, link, link, 1, 4)
         sc.tx[link].idle(64)
     sc.render()
+    loaded_window(sc, range(4), (0, 1))
     sc.drain()
     for link in range(4):
         sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
@@ -501,6 +610,7 @@ def partial_load():
     sc.render()
     sc.wait_ns(5000, "outputs settle after reset")
     sc.op("EDGE_MARK", note="outM_clk edge counts from here")
+    loaded_window(sc, (0, 1), (0,))
     sc.drain()
     sc.op("CHECK_NO_EDGES", 2, note="output 1 clock stopped")
     for link in range(4):
@@ -515,8 +625,10 @@ def partial_load():
 def idle():
     sc = Scenario("idle", 3)
     sc.start()
+    # the faults come after the window's start, which waits for every link's lock
+    faults = LOCK_RECORDS + 1200
     for link, tx in enumerate(sc.tx):
-        sc.idle_until(link, LOCK_RECORDS + 200)
+        sc.idle_until(link, faults)
         first = len(tx.data) // 8 + 4
         # single errors in data and check bits
         for number, bit in enumerate((5 + link, 40 + link, 64 + link, 70 - link)):
@@ -537,8 +649,14 @@ def idle():
     sc.render()
     sc.wait_ns(5000, "outputs settle after reset")
     sc.op("EDGE_MARK", note="outM_clk edge counts from here")
-    end = max(len(tx.records) for tx in sc.tx)
-    sc.wait_pos(0, end - 10)
+    for link in range(4):
+        sc.poll(link_register(link, "LINK_STATUS"), 1, 1, 60, f"link {link} locked")
+    sc.mark("power_start", "every link locked")
+    assert sc.cursor + 500 < faults
+    end = min(len(tx.records) for tx in sc.tx)
+    sc.wait_pos(0, end - 60)
+    sc.mark("power_end", "link streams about to end")
+    sc.wait_pos(0, max(len(tx.records) for tx in sc.tx) - 10)
     sc.wait_ns(2000)
     for link in range(4):
         sc.read(link_register(link, "LINK_STATUS"), 3, 3, f"link {link} still locked, no header since reset")
@@ -1147,6 +1265,12 @@ def mbist():
     sc.poll(RESET_STATUS, 0x10F, 0xFFFFFFFF, 50, "every part held")
     sc.write(BIST_CONTROL, 1, "BIST start")
     sc.read(BIST_STATUS, 0x1, 0x7, "busy, refusal cleared")
+    # Link 0's pair comes first and takes about 0.1 ms. Its march starts some microseconds after busy rises, so
+    # the window starts 10 us after busy was read.
+    sc.wait_ns(10000)
+    sc.mark("power_start", "BIST on link 0's SRAM pair")
+    sc.wait_ns(60000)
+    sc.mark("power_end", "still on link 0's pair")
     sc.poll(BIST_STATUS, 0x2, 0x3, 2500, "BIST done")
     sc.read(BIST_STATUS, 0xFF02, 0xFF07, "every SRAM passed")
     sc.read(BIST_FAIL, 0, note="no failure")
@@ -1158,6 +1282,478 @@ def mbist():
     for link in range(4):
         sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked again")
         sc.read(link_register(link, "CTX_FRAME"), 3 | 2 << 16, note=f"link {link} frame after BIST")
+    sc.end()
+    return sc
+
+
+def _skipped_line(sc, link, vc, wc, fakes_from, note):
+    """A line that the receiver drops at its header, carrying well-formed short packets of the same channel in its
+    payload from byte `fakes_from` on. A parser that stopped skipping the payload would take them."""
+    payload = bytearray(pixel_payload(wc, [link, vc, 9, 9, 9]))
+    count = 0
+    for offset in range(fakes_from, wc - 40, 600):
+        chunk = bytes(8) + bytes([SYNC]) + header_bytes(vc, 0x0C, 0x2200 + 16 * link + count)
+        payload[offset:offset + len(chunk)] = chunk
+        count += 1
+    packet = sc.tx[link].packet(vc, RAW10, wc, avoid_sync_in_crc(payload), note=note)
+    sc.tx[link].fake_syncs = getattr(sc.tx[link], "fake_syncs", 0) + count
+    return packet
+
+
+def context_enables():
+    sc = Scenario("context_enables", 15)
+    sc.start()
+    # link 0 context 1 names channel 6 but is disabled, link 1 has no context on channel 9 yet; link 3 sends to
+    # output 1, which is held from the start
+    sc.bind(0, 0, 0)
+    sc.bind(0, 1, 6, enable=False)
+    sc.remap(0, 1, 0, 6)
+    sc.bind(1, 0, 1)
+    sc.remap(1, 2, 0, 9)
+    sc.bind(2, 0, 2)
+    sc.bind(3, 0, 3)
+    sc.remap(3, 0, 1, 3)
+    sc.out_enable(1, "output 1 takes no new packet")
+    begin = max(sc.cursor + 300, 3000)
+
+    # links 0 and 1: a long line dropped at its header, whose context is enabled while its payload is skipped
+    skipped = {}
+    for link, vc in ((0, 6), (1, 9)):
+        sc.idle_until(link, begin + 40 * link)
+        sc.short(link, link, FRAME_START, 0x41 + link)
+        sc.line(link, link, 160)
+        skipped[link] = _skipped_line(sc, link, vc, 6000, 2600 + 400 * link, "dropped, enabled while skipped")
+        sc.line(link, vc, 160, note="first line after the enable")
+        sc.short(link, link, FRAME_END, 0x41 + link)
+        sc.tx[link].idle(64)
+
+    # link 2: a long line whose context is disabled while it arrives, so it is discarded at the head, and enabled
+    # again while the discard steps over it; a short packet between the two changes is dropped at its header
+    sc.idle_until(2, begin + 80)
+    sc.short(2, 2, FRAME_START, 0x43)
+    discarded = sc.line(2, 2, 7200, note="discarded at the head")
+    between = sc.short(2, 2, 0x0C, 0x0321, gap=16, note="dropped, context disabled")
+    ends = sc.record_estimate(2, discarded.last_index)
+    sc.idle_until(2, ends + 1550)
+    sc.short(2, 2, 0x0C, 0x0322, note="behind the discarded line")
+    sc.line(2, 2, 160, note="behind the discarded line")
+    sc.tx[2].idle(64)
+
+    # link 3: a long line and two short packets wait for output 1; the context is disabled, the output released,
+    # and the context enabled again while the long line is discarded
+    sc.idle_until(3, begin + 120)
+    waiting = sc.line(3, 3, 7796, note="waits, then discarded")
+    sc.short(3, 3, 0x0C, 0x0331, note="waits behind it")
+    sc.short(3, 3, 0x0C, 0x0332, note="waits behind it")
+    committed = sc.record_estimate(3, waiting.last_index) + waiting.field // 4 + 100
+    change = max(ends + 1200, committed)
+    sc.idle_until(3, change + 3 * SPI_RECORDS + 650)
+    sc.line(3, 3, 160, note="after the enable")
+    sc.tx[3].idle(64)
+    for link in range(4):
+        sc.idle_until(link, change + 3 * SPI_RECORDS + 1200)
+    sc.render()
+
+    first = {link: sc.record_estimate(link, packet.sync_index) for link, packet in skipped.items()}
+    sc.wait_pos(0, first[0] + 1200)
+    sc.bind(0, 1, 6, note="link 0 context 1 enabled while its channel's line is skipped")
+    assert first[1] + 600 < sc.cursor and sc.cursor + SPI_RECORDS < first[1] + 3000, "link 1's enable misses its skip"
+    sc.bind(1, 2, 9, note="link 1 context 2 bound and enabled while its channel's line is skipped")
+    sc.wait_pos(2, sc.record_estimate(2, discarded.sync_index) + 2700)
+    sc.bind(2, 0, 2, enable=False, note="link 2 context 0 disabled while its long line arrives")
+    assert sc.cursor + 300 < ends and sc.record_estimate(2, between.sync_index) < ends + 100
+    sc.wait_pos(2, ends + 565)
+    sc.bind(2, 0, 2, note="link 2 context 0 enabled while its line is discarded")
+    assert sc.cursor <= change
+    sc.wait_pos(3, change)
+    sc.bind(3, 0, 3, enable=False, note="link 3 context 0 disabled while its lines wait")
+    sc.out_enable(3, "output 1 released, link 3's head is discarded")
+    sc.bind(3, 0, 3, note="link 3 context 0 enabled while its head is discarded")
+
+    sc.drain()
+    for link in range(4):
+        sc.read(PKT_DISCARDED + link, Lazy(lambda link=link: sc.discarded[link]), 0xFFFF, f"PKT_DISCARDED_{link}")
+        sc.counters(link, ("PKT_UNBOUND", "PKT_OVERFLOW", "HDR_UNCORRECTABLE"))
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+    sc.context_state(0, 1)
+    sc.context_state(1, 2)
+    sc.context_state(2, 0)
+    sc.context_state(3, 0)
+    sc.end()
+    return sc
+
+
+def _packet_at(sc, link, record, make):
+    """Pads the link's data so that the sync byte of the packet `make(gap)` falls on `record`, or on the next data
+    record when `record` carries check bits."""
+    tx = sc.tx[link]
+    index = len(tx.data)
+    while sc.record_estimate(link, index) < record:
+        index += 1
+    assert index - len(tx.data) >= 8, f"link {link} is busy at record {record}"
+    return make(index - len(tx.data))
+
+
+def _last_end(sc, links=range(4)):
+    return max(sc.record_estimate(link, len(sc.tx[link].data)) for link in links)
+
+
+def clock_stops():
+    sc = Scenario("clock_stops", 16)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+    # The documents do not say how a request meets the late answer to one that timed out. So after a link read
+    # while link_clk is stopped, that link gets no request until link_clk has run for a frame. Where link_clk
+    # starts as a read's request leaves, nothing else was asked of the link while it was stopped.
+    restart_at_request = 2420
+
+    def lines(start, links, wc=160, note="line"):
+        for link in links:
+            sc.idle_until(link, start + 23 * link)
+            sc.line(link, link, wc, note=note)
+            sc.tx[link].idle(64)
+        return _last_end(sc, links)
+
+    def relocked(links, record, note):
+        for link in links:
+            sc.idle_until(link, record + 29 * link)
+            sc.line(link, link, 160, note=note)
+            sc.short(link, link, 0x0B, 0x0700 + 0x10 * link + len(sc.tx[link].packets) % 16, note=note)
+            sc.tx[link].idle(64)
+        return _last_end(sc, links)
+
+    # warm-up, with corrected and flagged blocks for the counters
+    for link in range(4):
+        tx = sc.tx[link]
+        sc.idle_until(link, begin + 37 * link)
+        sc.short(link, link, FRAME_START, 0x31 + link)
+        sc.line(link, link, 320)
+        tx.idle(64)
+        first = _block_start(tx) + 1
+        for number in range(2 + link):
+            tx.flip(first + 3 * number, (17 * number + 5 * link) % 72)
+        tx.flag(first + 12, (2 * link + 1) % 9)
+        tx.idle(8 * 24)
+
+    # link_clk stops with no reset, and a packet of link 1 starts in the first cycle after it runs again
+    stop = _last_end(sc) + 600
+    sc.snapshot("stop", stop)
+    _packet_at(sc, 1, stop, lambda gap: sc.short(1, 1, 0x0B, 0x0611, gap=gap, note="in the first cycle"))
+    _packet_at(sc, 3, stop + 4, lambda gap: sc.line(3, 3, 160, gap=gap, note="in the first cycles"))
+    assert sc.cursor + 300 < stop
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.read(link_register(2, "BLOCKS_CORRECTED"), 0xFFFFFFFF, note="link register while link_clk is stopped")
+    sc.read(RESET_STATUS, 0, 0x10F, "chip register while link_clk is stopped")
+    sc.link_clock(True)
+    for link in range(4):
+        sc.counters(link, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "BYTE_ERRORS"), snap="stop")
+
+    # BIST start refused unless every soft reset is set and held, then the BIST with link_clk stopped
+    start = sc.cursor + 300
+    sc.wait_pos(0, start)
+    sc.write(RESET_CONTROL, 0x008, "link 3 reset")
+    link3_hold = sc.cursor - SPI_RECORDS
+    lines(start + 450, range(3), note="around a refused BIST start")
+    sc.poll(RESET_STATUS, 0x008, 0x10F, 20, "link 3 held")
+    sc.write(BIST_CONTROL, 1, "BIST start with link 3 held alone")
+    lines(sc.cursor - 100, range(3), note="around a refused BIST start")
+    sc.read(BIST_STATUS, 0x4, 0x7, "start refused, not busy")
+    quiet = _last_end(sc) + 400
+    sc.wait_pos(0, quiet)
+    sc.write(RESET_CONTROL, 0x00F, "every link reset")
+    links_hold = sc.cursor - SPI_RECORDS
+    sc.poll(RESET_STATUS, 0x00F, 0x10F, 20, "every link held")
+    sc.write(BIST_CONTROL, 1, "BIST start without the datapath reset")
+    sc.read(BIST_STATUS, 0x4, 0x7, "start refused")
+    sc.write(RESET_CONTROL, 0x100, "datapath reset alone")
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "every FIFO empty and held")
+    sc.write(BIST_CONTROL, 1, "BIST start without the link resets")
+    sc.read(BIST_STATUS, 0x4, 0x7, "start refused")
+    sc.write(RESET_CONTROL, 0x10F, "every soft reset")
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "every part held")
+    sc.link_clock(False)
+    sc.wait_ns(2000)
+    sc.write(BIST_CONTROL, 1, "BIST start with link_clk stopped")
+    sc.read(BIST_STATUS, 0x1, 0x7, "busy, refusal cleared")
+    sc.read(link_register(1, "CTX_BIND"), 0xFFFFFFFF, note="link register while link_clk is stopped")
+    sc.poll(BIST_STATUS, 0x2, 0x3, 2500, "BIST done")
+    sc.read(BIST_STATUS, 0xFF02, 0xFF07, "every SRAM passed")
+    sc.read(BIST_FAIL, 0, note="no failure")
+    sc.read(RESET_CONTROL, 0x10F, note="soft resets still set")
+    sc.read(RESET_STATUS, 0x10F, 0x10F, "every part still held")
+    sc.link_clock(True)
+    sc.read(link_register(1, "CTX_BIND"), 0x11, note="binding kept")
+    sc.read(link_register(0, "PKT_OVERFLOW"), 0, 0xFFFF, "link 0 PKT_OVERFLOW")
+    sc.write(RESET_CONTROL, 0, "soft resets released")
+    release = sc.cursor
+    sc.poll(RESET_STATUS, 0, 0x10F, 20, "released")
+    sc.window([3], link3_hold - 100, release + LOCK_RECORDS + 300, "link")
+    sc.window(range(3), links_hold - 100, release + LOCK_RECORDS + 300, "link")
+    ends = relocked(range(4), release + LOCK_RECORDS + 400, "after the BIST")
+
+    # link resets with link_clk stopped in a line of the link: applied while stopped (links 0 and 2), or
+    # released while stopped (links 1 and 3)
+    for link in range(4):
+        other = (link + 2) % 4
+        released_stopped = link % 2 == 1
+        stop = max(ends + 1000, sc.cursor + 900) + 600 + (8 * SPI_RECORDS if released_stopped else 0)
+        hold = stop - 300 - 8 * SPI_RECORDS if released_stopped else stop
+        _packet_at(sc, link, hold - 700, lambda gap: sc.line(link, link, 1600, gap=gap, note="cut by its link reset"))
+        if released_stopped:
+            assert sc.cursor + 300 < hold
+            sc.wait_pos(link, hold)
+            sc.write(RESET_CONTROL, 1 << link, f"link {link} reset in its line")
+            sc.poll(RESET_STATUS, 1 << link, 0x10F, 20, f"link {link} held, FIFO empty")
+        assert sc.cursor + 300 < stop
+        _packet_at(sc, other, stop, lambda gap: sc.short(other, other, 0x0B, 0x0630 + link, gap=gap,
+                                                         note="in the first cycle"))
+        sc.wait_edge(link, stop)
+        sc.link_clock(False)
+        if released_stopped:
+            sc.write(RESET_CONTROL, 0, f"link {link} released, link_clk stopped")
+            sc.read(RESET_STATUS, 0, 0x10F, "released")
+            sc.link_clock(True, restart_at_request)
+            sc.read(link_register(link, "CTX_BIND"), link << 4 | 1, note="binding, read as link_clk starts")
+            release = stop
+        else:
+            sc.write(RESET_CONTROL, 1 << link, f"link {link} reset, link_clk stopped")
+            sc.read(link_register(link, "LINK_STATUS"), 0xFFFFFFFF, note="link register while link_clk is stopped")
+            sc.read(link_register(other, "PKT_UNBOUND"), 0xFFFFFFFF, note="another link's register")
+            sc.link_clock(True)
+            sc.poll(RESET_STATUS, 1 << link, 0x10F, 20, f"link {link} held, FIFO empty")
+        # registers of the held link, also after its root gate has long been closed
+        tx = sc.tx[link]
+        if not released_stopped:
+            sc.read(link_register(link, "LINK_STATUS"), 2, 3, "receiver held, parser desynchronized")
+            for name in ("BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "PKT_UNBOUND"):
+                sc.read(link_register(link, name), 0, 0xFFFF, f"link {link} {name} cleared")
+            sc.read(link_register(link, "CTX_FRAME"), 0, note="frame state cleared")
+            sc.bind(link, 3, 12 + link, note=f"link {link} CTX_BIND[3] written while held")
+            sc.remap(link, 3, link // 2, 12 + link)
+            sc.read(link_register(link, "CTX_BIND", 3), (12 + link) << 4 | 1, note="written while held")
+            flagged = _block_start(tx)
+            for block in range(flagged + 20, flagged + 60):
+                tx.flag(block, block % 9)
+            sc.wait_ns(10000, "receiver held and idle")
+            sc.read(link_register(link, "BYTE_ERRORS"), 0, 0xFFFF, "still cleared, pins flagged")
+            sc.read(link_register(link, "CTX_BIND", 3), (12 + link) << 4 | 1, note="kept")
+            sc.read(link_register(link, "CTX_BIND"), link << 4 | 1, note="binding kept")
+            sc.write(RESET_CONTROL, 0, f"link {link} reset released")
+            release = sc.cursor
+            assert sc.record_estimate(link, 8 * (flagged + 60)) < release - 400
+            sc.read(link_register(link, "LINK_STATUS"), 2, 3, "hunting, parser desynchronized")
+        sc.window([link], hold - 800, release + LOCK_RECORDS + 300, "link")
+        ends = relocked([link], release + LOCK_RECORDS + 400, f"after link {link}'s reset")
+        if not released_stopped:
+            sc.idle_until(link, ends + 50)
+            sc.line(link, 12 + link, 160, note="context bound while held")
+            sc.tx[link].idle(64)
+            ends = _last_end(sc, [link])
+        sc.wait_pos(link, ends - 300)
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked again and in sync")
+
+    # datapath resets: set while link_clk is stopped and cleared with it running, and set with it running and
+    # cleared while it is stopped
+    stop = max(_last_end(sc), sc.cursor) + 600
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset, link_clk stopped")
+    sc.read(link_register(3, "LINK_STATUS"), 0xFFFFFFFF, note="link register while link_clk is stopped")
+    sc.link_clock(True)
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "every FIFO empty and held")
+    edge = sc.cursor + 300
+    sc.wait_edge(0, edge)
+    sc.write(RESET_CONTROL, 0, "datapath reset released")
+    # the release reaches the write sides from 320 to 375 link cycles after the frame starts
+    for number in range(24):
+        for link in range(4):
+            _packet_at(sc, link, edge + 200 + 20 * number + 5 * link,
+                       lambda gap: sc.short(link, link, 0x0B, 0x0800 + 0x10 * number + link, gap=gap,
+                                            note="around the release"))
+    sc.window(range(4), stop - 100, edge + 400, "dp")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+
+    hold = max(_last_end(sc), sc.cursor) + 300
+    sc.wait_pos(0, hold)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset")
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "every FIFO empty and held")
+    stop = sc.cursor + 300
+    _packet_at(sc, 0, stop - 600, lambda gap: sc.line(0, 0, 1600, gap=gap, note="dropped under the datapath reset"))
+    sc.line(0, 0, 160, note="after the dropped line")
+    for link in (1, 2):
+        _packet_at(sc, link, stop + 9 * (link - 1),
+                   lambda gap: sc.short(link, link, 0x0B, 0x0640 + link, gap=gap, note="in the first cycles"))
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.write(RESET_CONTROL, 0, "datapath reset released, link_clk stopped")
+    sc.read(RESET_STATUS, 0, 0x10F, "released")
+    sc.link_clock(True, restart_at_request)
+    sc.read(link_register(1, "LINK_STATUS"), 1, 3, "link 1 locked and in sync, read as link_clk starts")
+    sc.window(range(4), hold - 100, stop - 1, "dp")
+    ends = lines(max(_last_end(sc), stop) + 100, range(4), note="after the datapath resets")
+    ends = lines(ends + 100, range(4), note="after the datapath resets")
+
+    # Chip resets with link_clk stopped in a line of every link. The first frame writes a core register, or a
+    # link register whose request meets link_clk starting again. Full lines ahead of each reset leave the
+    # committed pointers between 512 and 1535 words, where bit 9 of their Gray code is set.
+    for number, parities in enumerate(((1, 0, 1, 0), (0, 1, 0, 1))):
+        for _ in range(2 + number):
+            ends = lines(ends + 100, range(4), LINE_WC, "fills the FIFO pointers")
+        stop = max(ends + 900, sc.cursor + 4 * SPI_RECORDS) + 700
+        for link in range(4):
+            _packet_at(sc, link, stop - 600 + 31 * link,
+                       lambda gap: sc.line(link, link, 1600, gap=gap, note="cut by the chip reset"))
+        sc.request_parity(parities)
+        assert sc.cursor + 300 < stop
+        sc.wait_edge(0, stop)
+        sc.link_clock(False)
+        sc.chip_reset_state(stop)
+        if number == 0:
+            sc.op("CHIP_RESET", link_register(2, "REMAP", 1), 1000, 0x51,
+                  note="chip reset with link_clk stopped, then a REMAP write in the first cycle")
+            sc.remaps[2][1] = (1, 5)
+            sc.read(link_register(2, "REMAP", 1), 0x51, note="first frame after reset took effect")
+            sc.read(OUT_ENABLE, 3, note="OUT_ENABLE at its reset value")
+            sc.link_clock(True, 6500, "link_clk starts as the next frame's request leaves")
+            sc.bind(0, 0, 0)
+        else:
+            sc.link_clock(True, 7510, "link_clk starts as the first frame's request leaves")
+            sc.op("CHIP_RESET", link_register(1, "CTX_BIND"), 1000, 0x11,
+                  note="chip reset with link_clk stopped, then a CTX_BIND write in the first cycle")
+            sc.binds[1].append((stop, 0, 0x11))
+            sc.bind_values[1][0] = 0x11
+            sc.count_request(link_register(1, "CTX_BIND"))
+        sc.cursor = max(sc.cursor, stop + 10)
+        for link in range(4):
+            sc.read(link_register(link, "CTX_BIND"), sc.bind_values[link][0], note=f"link {link} CTX_BIND[0]")
+        for link in range(4):
+            sc.read(link_register(link, "CTX_BIND", 3), 0, note=f"link {link} CTX_BIND[3] cleared")
+            sc.read(link_register(link, "BYTE_ERRORS"), 0, 0xFFFF, f"link {link} BYTE_ERRORS cleared")
+        for link in range(4):
+            if not sc.bind_values[link][0]:
+                sc.bind(link, 0, link)
+            if link:
+                sc.remap(link, 0, link // 2, link)
+        for link in range(4):
+            sc.read(PKT_DISCARDED + link, 0, 0xFFFF, f"PKT_DISCARDED_{link}")
+        # a soft reset before any packet: the FIFOs are empty since the chip reset, so they are held within 1 us
+        control, held = ((0x100, 0x10F), (0x00F, 0x00F))[number]
+        sc.write(RESET_CONTROL, control, "soft reset with no packet since the chip reset")
+        sc.poll(RESET_STATUS, held, 0x10F, 2, "held")
+        sc.write(RESET_CONTROL, 0, "released")
+        sc.poll(RESET_STATUS, 0, 0x10F, 2, "released")
+        sc.window(range(4), stop - 700, sc.cursor + LOCK_RECORDS + 400, "chip")
+        ends = relocked(range(4), sc.cursor + LOCK_RECORDS + 500, "after the chip reset")
+
+    for link in range(4):
+        sc.idle_until(link, ends + 300)
+    sc.render()
+    sc.drain()
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.counters(link, ("BLOCKS_CORRECTED", "BLOCKS_UNCORRECTABLE", "HDR_UNCORRECTABLE", "PKT_UNBOUND",
+                           "PKT_OVERFLOW", "LOCK_LOSSES"))
+        sc.context_state(link, 0, error_mask=0)
+    sc.end()
+    return sc
+
+
+def stopped_resets():
+    sc = Scenario("stopped_resets", 17)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+
+    def lines(start, note):
+        for link in range(4):
+            sc.idle_until(link, start + 23 * link)
+            sc.line(link, link, 160, note=note)
+            sc.short(link, link, 0x0B, 0x0900 + 0x10 * link + len(sc.tx[link].packets) % 16, note=note)
+            sc.tx[link].idle(64)
+        return _last_end(sc)
+
+    # Each reset is set and cleared while link_clk is stopped, after every FIFO has sent what it held. Whether
+    # the hold reaches the receiver then is not defined, but the FIFO must be empty once the reset is cleared.
+    ends = lines(begin, "before the resets")
+    stop = ends + 1500
+    assert sc.cursor + 300 < stop
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.write(RESET_CONTROL, 0x004, "link 2 reset, link_clk stopped")
+    sc.read(RESET_CONTROL, 0x004)
+    sc.write(RESET_CONTROL, 0, "link 2 reset released, link_clk still stopped")
+    sc.read(RESET_STATUS, 0, 0x10F, "nothing held")
+    sc.link_clock(True, 2420, "link_clk starts as the next request leaves")
+    sc.read(link_register(2, "CTX_BIND"), 0x21, note="link 2 binding, read as link_clk starts")
+    sc.window([2], stop - 100, stop + LOCK_RECORDS + 300, "stopped")
+    ends = lines(stop + LOCK_RECORDS + 400, "after link 2's reset")
+
+    stop = max(ends, sc.cursor) + 1000
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset, link_clk stopped")
+    sc.read(RESET_CONTROL, 0x100)
+    sc.write(RESET_CONTROL, 0, "datapath reset released, link_clk still stopped")
+    sc.read(RESET_STATUS, 0, 0x10F, "nothing held")
+    sc.link_clock(True, 2420, "link_clk starts as the next request leaves")
+    sc.read(link_register(0, "LINK_STATUS"), 1, 3, "link 0 locked and in sync, read as link_clk starts")
+    sc.window(range(4), stop - 100, stop + 100, "dp")
+    ends = lines(stop + 200, "after the datapath reset")
+    for link in range(4):
+        sc.idle_until(link, ends + 300)
+    sc.render()
+
+    sc.drain()
+    for link in range(4):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW")
+    sc.end()
+    return sc
+
+
+def stopped_edges():
+    sc = Scenario("stopped_edges", 18)
+    sc.start()
+    sc.bind(1, 0, 1)
+    # Chip resets with link_clk stopped on link 1: from 10 to 30 link cycles after the sync byte of a line, around
+    # the header's admission, and while a short packet that follows a full line waits for the line's committed
+    # pointer to walk to its end. The first frame binds link 1 again as link_clk starts.
+    record = max(sc.cursor + 300, 3000)
+    stops = [("header", offset) for offset in range(10, 31, 4)]
+    stops += [("commit", offset) for offset in (3, 20, 90, 200, 330)]
+    for number, (kind, offset) in enumerate(stops):
+        if kind == "header":
+            line = _packet_at(sc, 1, record, lambda gap: sc.line(1, 1, 160, gap=gap, note="cut by the chip reset"))
+            stop = sc.record_estimate(1, line.sync_index) + offset
+        else:
+            _packet_at(sc, 1, record, lambda gap: sc.line(1, 1, LINE_WC, gap=gap, note="committing at the reset"))
+            short = sc.short(1, 1, 0x0B, 0x0B00 + number, note="waits for the line's commit")
+            stop = sc.record_estimate(1, short.last_index) + offset
+        assert sc.cursor + 300 < stop
+        sc.wait_edge(1, stop)
+        sc.link_clock(False)
+        sc.chip_reset_state(stop)
+        sc.link_clock(True, 7510, "link_clk starts as the first frame's request leaves")
+        sc.op("CHIP_RESET", link_register(1, "CTX_BIND"), 1000, 0x11,
+              note=f"chip reset with link_clk stopped {offset} cycles after the sync byte")
+        sc.binds[1].append((stop, 0, 0x11))
+        sc.bind_values[1][0] = 0x11
+        sc.cursor = stop + 10
+        sc.read(link_register(1, "LINK_STATUS"), 2, 3, "hunting, parser desynchronized")
+        sc.window(range(4), record - 100, sc.cursor + LOCK_RECORDS + 300, "chip")
+        sc.idle_until(1, sc.cursor + LOCK_RECORDS + 400)
+        sc.line(1, 1, 160, note="after the chip reset")
+        sc.short(1, 1, 0x0B, 0x0A00 + number, note="after the chip reset")
+        record = _last_end(sc, [1]) + 1000
+    for link in range(4):
+        sc.idle_until(link, record)
+    sc.render()
+    sc.drain()
+    sc.read(link_register(1, "LINK_STATUS"), 1, 3, "link 1 locked and in sync")
+    sc.counters(1, ("BLOCKS_UNCORRECTABLE", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
+    sc.context_state(1, 0)
     sc.end()
     return sc
 
@@ -1423,17 +2019,17 @@ def scheduler():
         slot = sc.record_estimate(link, len(tx.data)) + 600
 
     # a queue on every link for one output at a time, released together
-    def queue(output, start, counts, last_served, wc=480):
+    def queue(output, start, counts, last_served, wc=480, note=None, first_place=1):
+        note = note or f"queued for output {output}"
         for link in range(4):
             sc.idle_until(link, start + 31 * link)
             for _ in range(counts[link]):
-                sc.line(link, 4 * output + link, wc, note=f"queued for output {output}")
+                sc.line(link, 4 * output + link, wc, note=note)
             sc.tx[link].idle(64)
         release = max(sc.record_estimate(link, len(sc.tx[link].data)) for link in range(4)) + 600
         order = schedule_order({link: [1 + (wc + 3) // 4] * counts[link] for link in range(4)}, last_served)
-        queues = {link: [packet for packet in sc.tx[link].packets if packet.note == f"queued for output {output}"]
-                  for link in range(4)}
-        for place, link in enumerate(order, 1):
+        queues = {link: [packet for packet in sc.tx[link].packets if packet.note == note] for link in range(4)}
+        for place, link in enumerate(order, first_place):
             queues[link].pop(0).seq = place
         return release, order
 
@@ -1444,9 +2040,25 @@ def scheduler():
     release_zero, order_zero = queue(0, hold_zero + SPI_RECORDS + 300, {0: 2, 1: 3, 2: 2, 3: 2}, 3)
     assert order_zero == [1, 2, 3, 0, 1, 2, 3, 0, 1], order_zero
 
+    # three-way ties on output 1 right after it served link 0, then link 1
+    ties = []
+    start = release_zero + SPI_RECORDS + 2000
+    place = len(order_one) + 1
+    for lead, expected in ((0, [1, 2, 3, 1, 2, 3]), (1, [2, 3, 0, 2, 3, 0])):
+        sc.idle_until(lead, start)
+        sc.line(lead, 4 + lead, 120, note="served last on output 1")
+        sc.tx[lead].idle(64)
+        hold = start + 700
+        counts = {link: 0 if link == lead else 2 for link in range(4)}
+        tie_release, order = queue(1, hold + SPI_RECORDS + 300, counts, lead, note=f"tie after link {lead}",
+                                   first_place=place)
+        assert order == expected, order
+        place += len(order)
+        ties.append((hold, tie_release))
+        start = tie_release + SPI_RECORDS + 2000
+
     # each output alone, with every link sending to it while the other takes nothing
     alone = {}
-    start = release_zero + SPI_RECORDS + 2000
     for output in (1, 0):
         hold = start
         for link in range(4):
@@ -1521,6 +2133,11 @@ def scheduler():
     sc.out_enable(2, "output 0 takes no new packet")
     sc.wait_pos(0, release_zero)
     sc.out_enable(3, "output 0 released: fullest first, then round-robin")
+    for tie_hold, tie_release in ties:
+        sc.wait_pos(0, tie_hold)
+        sc.out_enable(1, "output 1 takes no new packet")
+        sc.wait_pos(0, tie_release)
+        sc.out_enable(3, "output 1 released: a tie, round-robin from the link after the last one served")
     for output in (1, 0):
         hold, sent = alone[output]
         sc.wait_pos(0, hold)
@@ -1676,10 +2293,13 @@ SCENARIOS = {
     "full_load": full_load, "partial_load": partial_load, "idle": idle, "remap": remap,
     "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
     "mbist": mbist, "counters": counters, "scheduler": scheduler, "held_pins": held_pins, "reset_edges": reset_edges,
+    "context_enables": context_enables, "clock_stops": clock_stops, "stopped_resets": stopped_resets,
+    "stopped_edges": stopped_edges,
 }
 
 # cases that run on in another case's bench run, after it
-HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets", "reset_edges": "held_pins"}
+HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets", "reset_edges": "held_pins",
+         "context_enables": "contexts", "clock_stops": "spi", "stopped_edges": "reset_edges"}
 
 
 def summary(scenario, outputs):

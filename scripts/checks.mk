@@ -17,7 +17,8 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/li
   $(SRAM_MODELS) scripts/power/bondpad.v
 
 .PHONY: power-check sram-idle-check gating-check reset-x-check utilization
-.PHONY: power-check-bad sram-idle-check-bad gating-check-bad reset-x-check-bad utilization-bad fill-bad checks-bad
+.PHONY: power-check-bad power-window-bad sram-idle-check-bad gating-check-bad reset-x-check-bad utilization-bad
+.PHONY: fill-bad checks-bad
 
 # The netlist is followed by its content, so that a check never asks the flow to rebuild it
 $(CHECKS)/netlist.sha256: FORCE
@@ -59,16 +60,19 @@ $(CHECKS)/power/dump/%.vcd: $(CHECKS)/power/obj/sim tests/cases/%/script.hex
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -q "^BENCH PASS" $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
 
-# Power windows (ns). The links start 2 us into a run and lock within 42 us. Idle ends when the
-# link streams do, at 81 us, before the final register reads. In the loaded runs the lines enter
-# from 62 us to 212 us and leave the outputs from 99 us on, so the window sees both sides busy.
-POWER_WINDOW_full_load := 100000 210000
-POWER_WINDOW_partial_load := 100000 210000
-POWER_WINDOW_idle := 50000 80000
+# Power windows (ns), from the MARK power_start and power_end lines that the bench prints into the
+# run's log. The loaded runs mark from the moment every link sends a line and every output has
+# started one to the end of the first link's last line, idle from the lock of every link to the end
+# of the link streams, and memory BIST a stretch of link 0's march. A missing or reversed mark stops
+# the check. The variables are read only once the run's dump, and so its log, exists.
+power_window = $(shell python3 scripts/power/vcd_window.py --print-window $(CHECKS)/power/dump/$(1).log || echo none none)
+POWER_WINDOW_full_load = $(call power_window,full_load)
+POWER_WINDOW_partial_load = $(call power_window,partial_load)
+POWER_WINDOW_idle = $(call power_window,idle)
 
 $(CHECKS)/power/window/%.vcd: $(CHECKS)/power/dump/%.vcd scripts/power/vcd_window.py
 	@mkdir -p $(@D)
-	python3 scripts/power/vcd_window.py $< $@ --from-ns $(word 1,$(POWER_WINDOW_$*)) --to-ns $(word 2,$(POWER_WINDOW_$*))
+	python3 scripts/power/vcd_window.py $< $@ --markers $(CHECKS)/power/dump/$*.log
 
 $(CHECKS)/power/%.json: $(CHECKS)/power/window/%.vcd $(CHECKS)/netlist.sha256 $(CHECKS)/spef.sha256 \
     scripts/power/power.tcl $(SDC_FILES)
@@ -122,6 +126,23 @@ power-check-bad:
 	grep -q "^POWER CHECK ERROR: cannot parse" $(CHECKS)/bad/power_truncated.log
 	@echo "power-check fails on both bad inputs, as it must"
 
+# The hand-made dump carries its own idle window
+sram-idle-check-bad: POWER_WINDOW_idle = 50000 80000
+
+# A log without a power_end mark, and one whose end comes before its start, give no window
+BAD_POWER_WINDOW := tests/cases/checks_power_window_bad
+
+power-window-bad:
+	@mkdir -p $(CHECKS)/bad
+	! python3 scripts/power/vcd_window.py tests/cases/checks_sram_enables_bad.vcd $(CHECKS)/bad/window.vcd \
+	  --markers $(BAD_POWER_WINDOW)_missing.log 2> $(CHECKS)/bad/power_window.log
+	grep -q "^vcd_window: no MARK power_end line in $(BAD_POWER_WINDOW)_missing.log" $(CHECKS)/bad/power_window.log
+	test ! -e $(CHECKS)/bad/window.vcd
+	! python3 scripts/power/vcd_window.py --print-window $(BAD_POWER_WINDOW)_reversed.log \
+	  > $(CHECKS)/bad/power_window_reversed.log 2>&1
+	grep -q "power_end at 150000 ns is not after power_start at 210000 ns" $(CHECKS)/bad/power_window_reversed.log
+	@echo "the power window fails on both bad logs, as it must"
+
 sram-idle-check-bad:
 	@mkdir -p $(CHECKS)/bad
 	! python3 scripts/sram_enables.py tests/cases/checks_sram_enables_bad.vcd --run idle --links 0 1 2 3 \
@@ -162,5 +183,5 @@ fill-bad:
 	test ! -e $(CHECKS)/bad/fill.gds
 	@echo "fill fails on the bad input, as it must"
 
-checks-bad: power-check-bad sram-idle-check-bad gating-check-bad reset-x-check-bad utilization-bad scan-check-bad \
-  ir-check-bad fill-bad
+checks-bad: power-check-bad power-window-bad sram-idle-check-bad gating-check-bad reset-x-check-bad utilization-bad \
+  scan-check-bad ir-check-bad fill-bad

@@ -29,6 +29,8 @@ module andover_tb;
   localparam logic [7:0] WAIT_SENT = 8'h13;
   localparam logic [7:0] CONTINUE = 8'h14;
   localparam logic [7:0] WAIT_EDGE = 8'h15;
+  localparam logic [7:0] MARK = 8'h16;
+  localparam logic [7:0] WAIT_LINE = 8'h17;
   localparam logic [7:0] END = 8'hFF;
 
   real  period_ns;
@@ -63,6 +65,7 @@ module andover_tb;
   string        part;
   int           errors;
   int           edges_at_mark [2];
+  bit           trace;
 
   andover_chip dut (
     .link0_data(link0_data),
@@ -170,6 +173,10 @@ module andover_tb;
     return output_number == 0 ? u_out0.head[link] : u_out1.head[link];
   endfunction
 
+  function automatic int output_lines(input int output_number);
+    return output_number == 0 ? u_out0.lines_started : u_out1.lines_started;
+  endfunction
+
   function automatic void fail(input int step, input string text);
     errors++;
     $error("%s step %0d at %0t: %s", part, step, $realtime, text);
@@ -214,6 +221,32 @@ module andover_tb;
     end
     if (!found) begin
       fail(step, $sformatf("no packet with VC %0d started on output %0d", vc, output_number));
+    end
+  endtask
+
+  task automatic wait_lines(input int step, input int output_number, input int count, input int timeout_us);
+    realtime deadline;
+    deadline = $realtime + 1000.0 * timeout_us;
+    while (output_lines(output_number) < count && $realtime < deadline) begin
+      #(2.0 * LINK_HALF);
+    end
+    if (output_lines(output_number) < count) begin
+      fail(step, $sformatf("output %0d started %0d of %0d lines in %0d us", output_number,
+                           output_lines(output_number), count, timeout_us));
+    end
+  endtask
+
+  // With a delay, link_clk starts or stops that long after this step begins, while the next steps run
+  task automatic set_link_clock(input bit running, input int delay_ns);
+    if (delay_ns == 0) begin
+      link_running = running;
+    end else begin
+      fork
+        begin
+          #(1.0 * delay_ns);
+          link_running = running;
+        end
+      join_none
     end
   endtask
 
@@ -371,6 +404,9 @@ module andover_tb;
       logic [31:0] c;
       logic [31:0] d;
       {op, a, b, c, d} = script[step];
+      if (trace) begin
+        $display("%s step %0d at %0.0f ns, link 0 at record %0d", part, step, $realtime, link_position(0));
+      end
       case (op)
         START_LINKS: begin
           u_link0.running = 1'b1;
@@ -429,9 +465,11 @@ module andover_tb;
             fail(step, $sformatf("output %0d is not idle with valid low", a));
           end
         end
-        LINK_CLOCK: link_running = a[0];
+        LINK_CLOCK: set_link_clock(a[0], int'(b));
         FIGURES: figures(step);
         WAIT_SENT: wait_sent(step, int'(a), int'(b), int'(c), int'(d));
+        WAIT_LINE: wait_lines(step, int'(a), int'(b), int'(c));
+        MARK: $display("MARK %s %0.0f", unpack_name({a, b, c, d}), $realtime);
         CONTINUE: begin
           next_part(unpack_name({a, b, c, d}));
           step = -1;
@@ -470,6 +508,7 @@ module andover_tb;
       test = "full_load";
     end
     part = test;
+    trace = $test$plusargs("trace");
     load_script(part);
     #(10.0);
     rst_n = 1'b0;

@@ -35,6 +35,7 @@ module output_monitor #(
   int      seq_place;
   real     min_ratio;
   int      hdr_count;
+  int      lines_started;
   int      last_vc;
   realtime mark_start [4][1:64];
 
@@ -88,6 +89,7 @@ module output_monitor #(
     seq_place = 0;
     min_ratio = 1.0e9;
     hdr_count = 0;
+    lines_started = 0;
     last_vc = -1;
     in_packet = 1'b0;
     low_run = 0;
@@ -301,6 +303,9 @@ module output_monitor #(
           want = dt >= 'h10 ? 4 + int'({bytes[2], bytes[1]}) + 2 : 4;
           last_vc = int'({bytes[3][7:6], bytes[0][7:6]});
           hdr_count++;
+          if (dt >= 'h10) begin
+            lines_started++;
+          end
         end
         if (count >= 4 && count == want) begin
           end_packet(1'b0);

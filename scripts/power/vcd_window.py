@@ -1,16 +1,48 @@
 #!/usr/bin/env python3
-"""Cut a window out of a VCD file, starting it with every signal's value at the window's start."""
+"""Cut a window out of a VCD file, starting it with every signal's value at the window's start.
+
+The window is given in ns, or taken from the lines 'MARK power_start T' and 'MARK power_end T' that the bench
+prints into the run's log.
+"""
 
 import argparse
 import re
 import sys
 
 UNITS = {"s": 1e15, "ms": 1e12, "us": 1e9, "ns": 1e6, "ps": 1e3, "fs": 1.0}
+MARKERS = ("power_start", "power_end")
 
 
 def fail(message):
     print(f"vcd_window: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def read_markers(path):
+    """(start, end) in ns from the run's log; each mark must be there exactly once."""
+    times = {name: [] for name in MARKERS}
+    try:
+        with open(path) as log:
+            for line in log:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MARK" and words[1] in MARKERS:
+                    if len(words) != 3:
+                        fail(f"{path}: cannot read '{line.strip()}'")
+                    try:
+                        times[words[1]].append(float(words[2]))
+                    except ValueError:
+                        fail(f"{path}: cannot read '{line.strip()}'")
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for name, found in times.items():
+        if not found:
+            fail(f"no MARK {name} line in {path}")
+        if len(found) > 1:
+            fail(f"{len(found)} MARK {name} lines in {path}")
+    start, end = (times[name][0] for name in MARKERS)
+    if end <= start:
+        fail(f"{path}: power_end at {end:g} ns is not after power_start at {start:g} ns")
+    return start, end
 
 
 def read_header(source):
@@ -128,12 +160,26 @@ def cut(source, target, start, stop, renames):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("source")
-    parser.add_argument("target")
-    parser.add_argument("--from-ns", type=float, required=True)
-    parser.add_argument("--to-ns", type=float, required=True)
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("source", nargs="?")
+    parser.add_argument("target", nargs="?")
+    parser.add_argument("--from-ns", type=float)
+    parser.add_argument("--to-ns", type=float)
+    parser.add_argument("--markers", metavar="LOG", help="take the window from the run's log")
+    parser.add_argument("--print-window", metavar="LOG", help="only print the window of the run's log, in ns")
     args = parser.parse_args()
+    if args.print_window:
+        start, end = read_markers(args.print_window)
+        print(f"{start:.0f} {end:.0f}")
+        return
+    if not args.source or not args.target:
+        parser.error("a source and a target VCD are needed")
+    if args.markers:
+        if args.from_ns is not None or args.to_ns is not None:
+            parser.error("--markers replaces --from-ns and --to-ns")
+        args.from_ns, args.to_ns = read_markers(args.markers)
+    elif args.from_ns is None or args.to_ns is None:
+        parser.error("give the window with --from-ns and --to-ns, or with --markers")
     if args.to_ns <= args.from_ns:
         fail("the window must end after it starts")
     try:
