@@ -75,6 +75,8 @@ module read_channel #(
   logic        discard_finish;
   logic        cleared;
   logic        flush_clear;
+  logic        flush_reset;
+  logic        flush_drain;
   logic        advance;
   logic [11:0] rd_ptr_next;
   logic [10:0] head_words;
@@ -155,9 +157,15 @@ module read_channel #(
   assign cleared = ~busy & (rd_ptr == 12'd0) & ~head_valid & ~fetching & ~pop_ready;
   assign flush_clear = flush_req & ~busy;
 
+  // A flush clears the read pointer only once the write side has cleared its committed pointer. Until then the read
+  // pointer steps up to the committed pointer one word a cycle, so the pair stays consistent and the FIFO empties even
+  // if the link clock stops and the write side never takes the hold.
+  assign flush_reset = flush_clear & (commit_gray == 12'd0);
+  assign flush_drain = flush_clear & ~flush_reset & ahead;
+
   assign rd_enable = fetch_request | pop_accept;
   assign rd_addr = rd_ptr[10:0];
-  assign advance = rd_enable | discard_step;
+  assign advance = rd_enable | discard_step | flush_drain;
   assign rd_ptr_next = rd_ptr + 12'd1;
 
   assign head_ready = head_valid & ~busy & ~discarding & head_enabled & ~flush_req;
@@ -169,7 +177,7 @@ module read_channel #(
 
   // Gate opening: a read needs three more edges to reach rd_data, the head loads on the fourth
   assign active = fetch_request | read_issued | fetch[1] | (busy & pop_ready) | discard_active | (head_ready & wake)
-                | (flush_clear & ~cleared);
+                | (flush_clear & ~cleared) | flush_drain;
   assign clocked = gate_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,7 +201,7 @@ module read_channel #(
     if (!rst_n) begin
       rd_ptr <= 12'd0;
       rd_ptr_gray <= 12'd0;
-    end else if (flush_clear) begin
+    end else if (flush_reset) begin
       rd_ptr <= 12'd0;
       rd_ptr_gray <= 12'd0;
     end else if (advance) begin
