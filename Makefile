@@ -220,12 +220,14 @@ $(BUILD)/final/andover_chip.gds: $(BUILD)/6_gds.digest
 -include scripts/checks.mk
 -include scripts/scan_shift.mk
 -include scripts/ir.mk
+-include scripts/clock_power.mk
+-include scripts/views.mk
 FINAL_CHECKS := CHECK_NETLIST=$(BUILD)/final/andover_chip.v CHECK_SPEF=$(BUILD)/final/andover_chip.spef \
   CHECK_PLACED_DB=$(BUILD)/final/andover_chip.odb CHECK_DB=$(BUILD)/final/andover_chip.odb
-OWN_CHECKS := power-check gating-check sram-idle-check reset-x-check utilization scan-check ir-check checks-bad
+OWN_CHECKS := power-check clock-power gating-check sram-idle-check reset-x-check utilization scan-check ir-check checks-bad
 signoff: layout
 	status=0; signoff run signoff/andover.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS) || status=1; exit $$status
+	  $(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS) views views-bad || status=1; exit $$status
 
 # Floorplan and scan targets on the placed chip
 check-floorplan: $(BUILD)/3_place.odb

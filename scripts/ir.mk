@@ -1,4 +1,4 @@
-# Static IR drop of the core rails at 1.25 times full load and under memory BIST
+# Static IR drop of the core rails for each workload, held to the limit at 1.25 times full load
 #
 # Like the other project checks it reads the flow's results and never rebuilds them. The activity must
 # come from the database's own netlist (CHECK_NETLIST, with CHECK_SPEF, from beside the final database),
@@ -9,13 +9,21 @@ IR_THREADS ?= 2
 
 IR_SUPPLY := 1.2
 IR_LIMIT_PERCENT := 2.0
-IR_WORKLOADS := full_load mbist
+# The limit applies at 1.25 times full load; the three workloads at their own power and the BIST workload are
+# reported beside it. A workload takes the power window of its own name unless IR_WINDOW names another.
+IR_WORKLOADS := full_load full_load_nominal partial_load idle mbist
 IR_SCALE_full_load := 1.25
+IR_SCALE_full_load_nominal := 1
+IR_SCALE_partial_load := 1
+IR_SCALE_idle := 1
 IR_SCALE_mbist := 1
+IR_WINDOW_full_load_nominal := full_load
+ir_window = $(or $(IR_WINDOW_$(1)),$(1))
 
-# The BIST marches link 0's SRAM pair without a pause from 255 us to 337 us. The Liberty charges the BIST
-# port's power whatever A_BIST_EN is, and the BIST inputs are shared, so all eight macros look busy here.
-POWER_WINDOW_mbist := 260000 330000
+# The BIST marches link 0's SRAM pair without a pause from 255 us to 337 us. Its power window comes from
+# the marks in the run's log like the others: 60 us from 10 us after the bench reads busy, which is
+# 262 us. The Liberty charges the BIST port's power whatever A_BIST_EN is, and the BIST inputs are
+# shared, so all eight macros look busy here.
 
 .PHONY: ir-check ir-check-bad
 .PRECIOUS: $(CHECKS)/ir/%.power
@@ -35,7 +43,7 @@ $(CHECKS)/ir/%.power: $(CHECKS)/power/window/%.vcd $(CHECKS)/ir/db.sha256 $(CHEC
 	  || { tail -20 $(@D)/$*.power.log; echo "IR CHECK FAIL"; exit 1; }
 	grep -E "^(Core rail power|Activity from)" $(@D)/$*.power.log
 
-$(CHECKS)/ir/%.result: $(CHECKS)/ir/%.power $(CHECKS)/ir/db.sha256 scripts/ir/ir_drop.tcl
+$(CHECKS)/ir/%.result: $(CHECKS)/ir/$$(call ir_window,$$*).power $(CHECKS)/ir/db.sha256 scripts/ir/ir_drop.tcl
 	IR_DB=$(CHECK_DB) IR_POWER=$< IR_SCALE=$(IR_SCALE_$*) IR_SUPPLY=$(IR_SUPPLY) IR_WORKLOAD=$* IR_RESULT=$@ \
 	  /usr/bin/time -f "$*.ir: %e s, %M kB" openroad -no_init -threads $(IR_THREADS) -exit scripts/ir/ir_drop.tcl \
 	  > $(@D)/$*.ir.log 2>&1 || { tail -20 $(@D)/$*.ir.log; echo "IR CHECK FAIL"; exit 1; }
