@@ -28,9 +28,11 @@ foreach clock {link_clk spi_sclk} {
 }
 
 # Each mux beside its pad and each root gate beside its root, so the gates cut in ahead of the tree. The
-# legalizer spreads them out from the point given. The ungated flops stay where placement put them: moved
-# beside the root as well, their nets and scan hops added 0.6 m of wire and overflowed global routing between
-# the core_clk pad and the scheduler (run 18).
+# legalizer spreads them out from the point given. The ungated link_clk flops (link holds, request
+# synchronizers and root-gate enables) go beside the mux too: left beside the FIFO channels, they spread the
+# root net over the core, and the tree builder cloned the mux out there, which put the capture flops 1.5 ns
+# later (run 19). The 63 ungated core_clk flops stay where placement put them: moved beside the pad, their nets
+# and scan hops added 0.6 m of wire and overflowed global routing between the pad and the scheduler (run 18).
 set core [$block getCoreArea]
 proc beside {inst point} {
   global core
@@ -53,14 +55,22 @@ dict for {clock root} $roots {
     set point [center $driver]
   }
   set gates 0
+  set registers 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set cell [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[string match sg13g2_slgcp_* $cell]} {
       beside $inst $point
       incr gates
+    } elseif {$clock eq "link_clk" && [string match sg13g2_*df* $cell]} {
+      beside $inst $point
+      incr registers
     }
   }
-  puts "CTS: $clock tree from [$driver getName], $gates root gates beside it"
+  puts "CTS: $clock tree from [$driver getName], $gates root gates and $registers ungated registers beside it"
 }
 detailed_placement
 check_placement

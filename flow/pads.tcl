@@ -32,7 +32,7 @@ set sides {
     out0_data_4 out0_data_5 out0_data_6 out0_data_7 vdd_east_1 vss_east_1
   }
   IO_NORTH {
-    test_mode scan_en rst_n vdd_north_0 core_clk vss_north_0 spi_sclk spi_cs_n spi_mosi spi_miso
+    test_mode scan_en rst_n vdd_north_0 core_clk vss_north_0 spi_cs_n spi_mosi spi_sclk spi_miso
   }
 }
 

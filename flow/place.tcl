@@ -90,6 +90,8 @@ foreach {title where count} {"Worst internal paths" internal 30 "Worst port path
 }
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_worst_slack -max
+report_tns
 report_design_area
 
 # Picture of the placed chip, without the supply straps that would hide the cells
