@@ -227,6 +227,13 @@ module andover_core #(
       end
     end
 
+    // The gate opens in the cycle after the link stops being quiet, and is closed after four quiet cycles
+    assert property (@(posedge link_root_clk) disable iff (!link_rst_n)
+      ($past(link_rst_n) && !$past(link_quiet[n])) |-> link_gate_enable[n]);
+    assert property (@(posedge link_root_clk) disable iff (!link_rst_n)
+      ($past(link_rst_n, 4) && $past(link_quiet[n], 1) && $past(link_quiet[n], 2) && $past(link_quiet[n], 3)
+        && $past(link_quiet[n], 4)) |-> !link_gate_enable[n]);
+
     clock_gate u_link_gate (
       .clk_in      (link_root_clk),
       .enable      (link_gate_enable[n]),
