@@ -1,19 +1,21 @@
-run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2)
-00_trial_placement,2026-12-20,d92ee97+,3_place,-0.223,-0.573,,,,
-00_placed_bist_compare,2026-12-20,d60549f,3_place,0.626,0.000,,,,2990071
-01_scan_by_location,2026-12-20,17facd5+,3_scan,,,,,,
-02_cts_forwarded_hold,2026-12-20,17facd5+,4_cts,-0.90,-2.42,-0.05,,,
-03_cts_spi_miso,2026-12-20,17facd5+,4_cts,-0.57,-2.09,-0.05,,,
-04_early_crossings,2026-12-20,17facd5+,4_cts,,,,,,
-05_first_layout,2026-12-20,17facd5+,GDS,0.47,0.00,-0.24,0,0,3090986
-06_signoff_first_layout,2026-12-20,17facd5+,sign-off,-0.91,-3.14,-2.17,0,15,3090986
-11_contexts_size,2026-12-20,d60549f,synth,,,,,,
-12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685
-07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208
-10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,
-13_ci_097480d,2026-12-20,097480d,3_place,1.533,0.000,,,,2880456
-08_third_layout,2026-12-20,da7a7a6,GDS,-0.865,,-3.56,0,0,
-14_layout_current_rtl,2026-12-20,6c33f46 (RTL 097480d),sign-off,0.248,0.000,-0.049,0,5,3013789
-15_clock_and_repair_stages,2026-12-20,197af0b+,sign-off (timing checks),0.225,0.000,-0.073,0,,
-16_release_from_clean_checkout,2026-12-20,37d8bac,sign-off,0.225,0.000,-0.063,0,5,3025553
-17_hold_repair_and_fill,2026-12-20,af9ae8f,sign-off,0.225,0.000,0.018,0,0,3025675
+run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2),place WNS/TNS (ns),trees WNS/TNS (ns),global route WNS/TNS (ns),detailed route WNS/TNS (ns),ECO WNS/TNS (ns)
+00_trial_placement,2026-12-20,d92ee97+,3_place,-0.223,-0.573,,,,,,,,,
+00_placed_bist_compare,2026-12-20,d60549f,3_place,0.626,0.000,,,,2990071,,,,,
+01_scan_by_location,2026-12-20,17facd5+,3_scan,,,,,,,,,,,
+02_cts_forwarded_hold,2026-12-20,17facd5+,4_cts,-0.90,-2.42,-0.05,,,,,,,,
+03_cts_spi_miso,2026-12-20,17facd5+,4_cts,-0.57,-2.09,-0.05,,,,,,,,
+04_early_crossings,2026-12-20,17facd5+,4_cts,,,,,,,,,,,
+05_first_layout,2026-12-20,17facd5+,GDS,0.47,0.00,-0.24,0,0,3090986,,,,,
+06_signoff_first_layout,2026-12-20,17facd5+,sign-off,-0.91,-3.14,-2.17,0,15,3090986,,,,,
+11_contexts_size,2026-12-20,d60549f,synth,,,,,,,,,,,
+12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685,,,,,
+07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208,,,,,
+10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,,,,,,
+13_ci_097480d,2026-12-20,097480d,3_place,1.533,0.000,,,,2880456,,,,,
+08_third_layout,2026-12-20,da7a7a6,GDS,-0.865,,-3.56,0,0,,,,,,
+14_layout_current_rtl,2026-12-20,6c33f46 (RTL 097480d),sign-off,0.248,0.000,-0.049,0,5,3013789,,,,,
+15_clock_and_repair_stages,2026-12-20,197af0b+,sign-off (timing checks),0.225,0.000,-0.073,0,,,,,,,
+16_release_from_clean_checkout,2026-12-20,37d8bac,sign-off,0.225,0.000,-0.063,0,5,3025553,,,,,
+17_hold_repair_and_fill,2026-12-20,af9ae8f,sign-off,0.225,0.000,0.018,0,0,3025675,,,0.04/0.00,-0.85/-2.57,0.16/0.00
+18_idle_clock_clusters,2026-12-20,6b2b93e,global route (overflow 6590),,,,6590,,,,-1.31/-23.66,,,
+19_idle_clock_trees,2026-12-20,42e899e,layout,-0.03,-0.03,,0,,,-0.05/-0.58,-1.50/-38.02,-0.62/-0.62,-0.94/-11.17,-0.03/-0.03
