@@ -170,8 +170,9 @@ global_connect
 set_dont_touch [get_cells output_hold_delay_*]
 
 # spi_miso has 7 ns from the falling edge for the clock pad, the tree, its flop and the output pad, which
-# leaves no room for a balanced tree: its flop and clock inverter go beside the frame gate and take the
-# gate's output straight
+# leaves no room for a balanced tree: its clock inverter takes the frame gate's output straight, and the flop
+# and inverter stand beside the spi_miso pad, whose neighbour is the spi_sclk pad with the gate. Beside the gate
+# the flop needed a buffer to reach the pad and missed by 0.29 ns (run 20).
 set miso_flop [driving_inst [[[$block findInst u_pad_spi_miso] findITerm c2p] getNet]]
 set inverter [[clock_driver [[$miso_flop findITerm CLK] getNet]] getInst]
 set gate_net [[$inverter findITerm A] getNet]
@@ -181,8 +182,9 @@ while {![string match sg13g2_slgcp_* [[[[clock_driver $gate_net] getInst] getMas
 set gate [[clock_driver $gate_net] getInst]
 [$inverter findITerm A] disconnect
 [$inverter findITerm A] connect $gate_net
-beside $inverter [center $gate]
-beside $miso_flop [center $gate]
+set miso_pad [center [$block findInst u_pad_spi_miso]]
+beside $inverter $miso_pad
+beside $miso_flop $miso_pad
 puts "CTS: [$miso_flop getName] clocked from [$gate getName] through [$inverter getName]"
 
 # Clock repeaters: a leaf net that the legalized tree left long gets a buffer at each far group of its
