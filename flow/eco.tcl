@@ -35,11 +35,23 @@ foreach inst [$block getInsts] {
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
 remove_fillers
 global_route -start_incremental
+
+# The repairs build their buffer trees from the global routes. Where an earlier repair left a net whose guides
+# no longer reach all its pins, they stop with RSZ-0074 (run 20); that repair then runs again on estimated wires,
+# and the extracted wires are read back for the next one.
+proc repair {args} {
+  if {[catch {{*}$args} message]} {
+    puts "Repair: '[join $args]' stopped ($message); again on estimated wires"
+    estimate_parasitics -placement
+    {*}$args
+    read_spef $::env(ROUTE_SPEF)
+  }
+}
 if {$corner eq "fast"} {
-  repair_timing -hold -hold_margin 0.05
+  repair repair_timing -hold -hold_margin 0.05
 } else {
-  repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair repair_design -slew_margin 15 -cap_margin 15
+  repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
 }
 
 # repair_design rebuffers by its own estimate of the wires, which passes a few of the nets that the extraction
