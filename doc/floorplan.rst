@@ -25,20 +25,18 @@ from the synthesized netlist, and with the current RTL the numbers are:
      - Area (mm2)
    * - Eight SRAMs, 685.49 x 385.37 um each
      - 2.113
-   * - Synthesized cells (ABC buffers removed, 7,523 flops)
-     - 0.720
+   * - Synthesized cells of the frozen RTL (ABC buffers removed, 6,148 flops)
+     - 0.639
    * - Scan swap, each flop at its scan flop's size (49.0 to 63.5 um2)
-     - 0.109
+     - 0.089
    * - Clock trees, hold buffers and repair, one fifth of the cells
-     - 0.166
+     - 0.146
    * - Total at routing
-     - 3.108
+     - 2.987
 
-At 52% the core would need 3.108 / 0.52 = 5.98 mm2, a side of 2445 um. That is 13 um more than the ring allows, so
-the core is held at the ring's limit, rounded down to whole rows: 643 rows of 3.78 um, 2430.54 um square, which puts
-the planned utilization at 52.6%. After placement, before the trees, it reads 50.6%. The plan's own estimate of
-0.95 mm2 for the cells would have given 2426 um. If the logic grows further, the die has to grow with it, because
-the ring has no room left. The core origin sits on the site grid at (334.56, 336.42) in die coordinates.
+At 52% the core needs 2.987 / 0.52 = 5.744 mm2, a side of 2396.5 um, with its origin on the site grid at (351.84,
+351.54) in die coordinates. The pad ring, seal ring and core ring leave 17.7 um to spare on each side of the 3100 um
+die. The routed chip of run 17 reads 52.7%.
 
 Pad ring
 --------
@@ -79,7 +77,8 @@ On the west side ``link1_*`` lies in the lower half and ``link0_*`` in the upper
 between them. ``link_clk`` is the lowest signal pad of the side, next to the southwest corner, where its trunk to the
 two west receivers and the two south receivers is shortest. On the east side ``out1_*`` lies in the lower half and ``out0_*`` in
 the upper half, each output's clock pad in the middle of its eight data pads, and an I/O supply pair inside each
-group of ten output drivers. ``core_clk`` sits in the middle of the north side between the core supply pads. The
+group of ten output drivers. ``core_clk`` sits in the middle of the north side between the core supply pads, and
+``spi_sclk`` stands next to ``spi_miso`` at the east end of the side. The
 north side has no I/O supplies of its own, since the ring's I/O rails join all four sides by abutment.
 
 SRAM columns
@@ -140,8 +139,7 @@ Around the macros the core has four bands:
 The placer is not fenced into these bands. With timing-driven placement it keeps receivers 0 to 2 in their bands
 and the scheduler and both builders in the east band, builder 0 above builder 1. It pulls receiver 3 to the east
 side of its pair in column S, next to the pair's channel, and the register bank and BIST towards the middle, next to
-what they drive, which leaves the north band nearly empty. Timing met the placement target without region guides,
-so we have added none.
+what they drive, which leaves the north band nearly empty. Timing is met without region guides (run 12).
 
 Clocking
 --------
@@ -206,8 +204,7 @@ Scan chains
 -----------
 
 The flops are swapped to scan flops at the floorplan and stitched after placement, by location, into eight
-chains of equal length. The first layout had 7,536 flops (1,731 on the ``core_clk`` tree, 5,710 on the
-``link_clk`` tree and 95 on the ``spi_sclk`` tree), so each chain held 942.
+chains of equal length. The frozen RTL has 6,148 flops, so each chain holds 768 or 769 (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +271,11 @@ together at every corner.
 
 ``spi_miso`` has 7 ns from the falling edge of ``spi_sclk`` for the input pad (1.1 ns at the slow corner), the
 test mux (0.6 ns), the frame gate, the flop and the 30 mA output pad (4.5 ns), which leaves nothing for a
-balanced tree. Its flop and clock inverter are placed beside the frame gate, and the inverter takes the gate's
-output straight. The flop therefore clocks about 0.9 ns before the rest of the SPI slave, which is harmless, since
-it captures on the falling edge.
+balanced tree. The ``spi_sclk`` pad is the neighbour of the ``spi_miso`` pad, so the test mux and the frame gate
+stand about 250 um from it. The flop and its clock inverter are placed beside the ``spi_miso`` pad, and the inverter
+takes the gate's output straight. The flop therefore clocks about 0.9 ns before the rest of the SPI slave, which is
+harmless, since it captures on the falling edge. In run 20, with the flop beside the gate and the pads three apart,
+a buffer between flop and pad cost 0.29 ns of setup.
 
 After the trees the constraints are read again with ``clock_tree_built`` set, the clocks are propagated, and setup
 and hold are repaired at the slow and fast corners together. The hold margin is 0.15 ns, because extraction took up
@@ -307,11 +306,15 @@ again.
 
 With both corners loaded in one session, that repair on global-route wires left slew and capacitance misses of
 up to 70% on long BIST and register-bank nets, and hold short by up to 0.12 ns on scan paths. Two more sessions
-follow global routing, each with only one corner's views: slew, capacitance, setup and hold (margin 0.05 ns) at the
-slow corner, then hold at the fast one. After detailed routing the database is extracted in a session of its own,
-since extraction rewrites the router's patches, and a last repair at the slow corner runs on those wires with 15%
-slew and capacitance margins and a setup margin of 0.15 ns, which covers sign-off's 1.12 times the nominal
-capacitance. Only the nets of the cells that it adds, moves or resizes lose their wires and are routed again.
+follow global routing, each with only one corner's views: slew, capacitance, setup (margin 0.3 ns) and hold
+(margin 0.05 ns) at the slow corner, then hold at the fast one. Every ``repair_design`` also buffers any wire longer
+than 1,000 um, which at the estimate's 0.17 fF/um and eight pins comes to about 215 fF against the Liberty limit
+of 300 fF. After detailed routing the database is extracted in a session of its own, since extraction rewrites the
+router's patches, and a repair at the slow corner runs on those wires with 15% slew and capacitance margins and a
+setup margin of 0.15 ns, which covers sign-off's 1.12 times the nominal capacitance. A second one at the fast corner
+repairs hold on the wires of the first. Only the nets of the cells that they add, move or resize lose their wires and
+are routed again. A repair that stops on a net whose global-route guides no longer reach all its pins runs again on
+estimated wires (run 20).
 
 The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond
 pad's Metal5, so that no signal net reaches above the signal layers.
@@ -319,7 +322,7 @@ pad's Metal5, so that no signal net reaches above the signal layers.
 The GDS is streamed by KLayout with the kit's cells as instances. The kit's seal ring and its Metal1 to TopMetal2
 fill are then added in the design's top cell. The kit's Activ and GatPoly fill is left out, because on this die it
 runs for hours, and its metal fill leaves the rows east of the SRAM block, which hold only fill cells, under the
-25% window density. Our own fill (``flow/fill.py``, about 100 s) then adds Activ tiles of 3.4 um outside the cell
-outlines, which takes the global Activ density from 33% to 41%, and Metal1 to Metal4 fill in every 800 um window
+25% window density. Our own fill (112 s in run 17) then adds Activ tiles of 3.4 um outside the cell outlines, which
+took the global Activ density from 33% to 41% in run 17, and Metal1 to Metal4 fill in every 800 um window
 below 27%, at least 0.5 um from drawn metal and clear of the SRAMs. It checks its own shapes and the density limits
 and writes nothing if any fails.

@@ -2,8 +2,8 @@ Andover-DES interface
 =====================
 
 Andover-DES receives four camera links, checks and buffers their CSI-2 packets, and sends them again on two 8-bit
-CSI-2 outputs. This document gives what is seen at the pins and in the registers. Every number that a testbench needs
-is here, once.
+CSI-2 outputs. Software sets it up and reads its counters through registers behind an SPI slave. A testbench sees the
+chip only at its pins and in those registers, which are given below with every number that it needs.
 
 Pins
 ----
@@ -157,12 +157,12 @@ bit has a 6-bit syndrome column, and ``ECC[k]`` is the XOR of the bits whose col
      - 3D 3E
 
 The receiver XORs the received ECC with the ECC recomputed from the received bits. A zero result accepts the header. A
-result equal to one column corrects that bit, and a result with a single bit set is an error in the ECC itself; both
+result equal to one column corrects that bit, and a result with a single bit set is an error in the ECC itself. Both
 accept the header and count ``HDR_CORRECTED``. Any other result rejects the header and counts ``HDR_UNCORRECTABLE``.
 
-The payload CRC is the CSI-2 CRC-16: polynomial x^16 + x^12 + x^5 + 1, processed least significant bit first (the
-reflected constant ``0x8408``), seeded with ``0xFFFF`` for each packet, with no final inversion. It covers the payload
-bytes only, and is sent low byte first.
+The payload CRC is the CSI-2 CRC-16, with polynomial x^16 + x^12 + x^5 + 1, processed least significant bit first
+(the reflected constant ``0x8408``), seeded with ``0xFFFF`` for each packet and with no final inversion. It covers the
+payload bytes only, and is sent low byte first.
 
 Parser rules
 ~~~~~~~~~~~~
@@ -209,8 +209,8 @@ Line FIFO and admission
 -----------------------
 
 Each link has a 2,048-word FIFO of 32-bit words. A packet takes one header word followed by ``ceil(WC/4)`` payload
-words, and a short packet takes one word. A packet is admitted when it has a header, if that many words are free;
-otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A packet that starts while the previous packet is
+words, and a short packet takes one word. A packet is admitted when it has a header, if that many words are free.
+Otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A packet that starts while the previous packet is
 still being closed (for a cut packet, while it is zero-filled) is dropped and counted there too. An admitted
 packet is visible to the output side only once it is complete. A packet whose word count needs more than 2,048 words is always dropped.
 
@@ -432,11 +432,11 @@ Memory BIST
 -----------
 
 Writing 1 to ``BIST_CONTROL`` bit 0 starts the BIST only if every link reset bit and the datapath reset bit are set
-and ``RESET_STATUS`` shows all of them held. Otherwise the start is refused and ``BIST_STATUS`` bit 2 is set; the
-FIFOs and traffic are not touched. An accepted start clears bit 2 and sets busy. The BIST runs March C- on one link's
-two SRAMs at a time, links 0 to 3 in turn, and no other SRAM is enabled meanwhile. It finishes within 2 ms, clears
-busy, sets done and gives a pass bit for each SRAM and the first failing address. It empties every FIFO at the end.
-The soft resets stay set until software clears them.
+and ``RESET_STATUS`` shows all of them held. Otherwise the start is refused and ``BIST_STATUS`` bit 2 is set. A
+refused start leaves the FIFOs and traffic untouched. An accepted start clears bit 2 and sets busy. The BIST runs
+March C- on one link's two SRAMs at a time, links 0 to 3 in turn, and no other SRAM is enabled meanwhile. It
+finishes within 2 ms, clears busy, sets done and gives a pass bit for each SRAM and the first failing address. It
+empties every FIFO at the end. The soft resets stay set until software clears them.
 
 Idle behaviour
 --------------

@@ -531,7 +531,7 @@ total by about 400 cells a step. The first synthesis gave more. With eight conte
 context state (frame number, line count, expected word count and two error counters, 87 flops) is most. The largest
 units against the plan are the context tables (3,070 cells a link with eight contexts), the FIFO write sides (1,120
 cells a link) and the aligners (970 cells a link). ``VC_CONTEXTS`` is therefore set to 4, the lowest value the
-specification accepts and the one nearest 32,000 cells. Nothing was padded or cut to move the count. The aligner's
+specification accepts and the one nearest 32,000 cells. The aligner's
 ring of gated byte slots, which idle power needs, then added a rotator of about 1,000 cells a link, so the design
 stands at 40,806 logic cells, 28% above the plan.
 

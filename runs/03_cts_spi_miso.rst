@@ -13,10 +13,9 @@ With the tree built, ``spi_miso`` missed by 0.90 ns at the slow corner::
 
 The budget of 7 ns from the falling edge holds the input pad (1.10 ns), the test mux (0.60 ns), the frame gate,
 the flop and the output pad (4.51 ns), so nothing is left for a balanced tree. The stage now takes the flop and its
-clock inverter out of the tree: both are placed beside the frame gate, which sits beside the mux at the
-``spi_sclk`` pad, and the inverter takes the gate's output straight. The flop then clocks about 0.9 ns before the
-rest of the SPI slave, which costs nothing, since it captures on the falling edge from flops that launch on the
-rising one.
+clock inverter out of the tree and places both beside the frame gate, which sits beside the mux at the ``spi_sclk``
+pad. The inverter takes the gate's output straight. The flop then clocks about 0.9 ns before the rest of the SPI
+slave, which costs nothing, since it captures on the falling edge from flops that launch on the rising one.
 
 .. list-table::
    :header-rows: 1

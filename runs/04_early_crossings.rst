@@ -15,7 +15,7 @@ With the names mended, ``structure`` passed (nine latches, all listed) and ``cro
 ``func`` and 4,243 in ``bist`` with no entry. They were listed by scheme: Gray pointers, toggle handshakes and the
 link reset and write hold levels as synchronizers, the held SPI request, read data and binding writes as qualified
 data, and ``rst_n`` as a reset in ``func`` and ``bist`` with entries of its own for the test modes and for the SPI
-slave. One group does not fit a scheme that sign-off can verify:
+slave. One group does not fit a scheme that sign-off can verify::
 
   u_core.g_link[0].u_rx.u_contexts.bind_enable[0] takes u_core.u_regs.u_slave.req_addr with no select, enable
   or clock gate that follows from a listed synchroniser out of spi_sclk

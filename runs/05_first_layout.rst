@@ -3,7 +3,7 @@ Run 05: first layout, placement to GDS
 
 The first pass ran every stage once: scan, the trees with their repair, global route with antenna repair and fill
 cells, detailed route, the final database and the GDS with seal ring and metal fill. The scan-mode hold stages and
-the SRAM antenna diodes came after it (run 06).
+the SRAM antenna diodes came after it (run 07).
 
 Global routing ended without overflow, 4.53 m of wire with 65% of Metal2, 50% of Metal3 and 15% of the layers above
 held back. The router's antenna repair needed three diodes. 212,768 fill cells went in before detailed routing,
@@ -43,4 +43,4 @@ placement estimate and extraction, which says that the hold margin of 0.05 ns is
      - 7 min
      - 144 MB
 
-Nothing was checked by sign-off in this run itself. The whole sign-off run on this layout is run 07.
+Nothing was checked by sign-off in this run itself. The whole sign-off run on this layout is run 06.

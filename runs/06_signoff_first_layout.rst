@@ -18,7 +18,7 @@ and the goals passed. The failures, with their causes:
      - Figure
      - Cause
    * - gatesim, rtl
-     - ``resets`` fails at ``held_pins``; 4 registers differ
+     - ``resets`` fails at ``held_pins``, and 4 registers differ
      - the RTL changed during the run (link capture ignores pins held under reset)
    * - routing
      - 49 ports above Metal5
@@ -33,8 +33,8 @@ and the goals passed. The failures, with their causes:
      - -0.91 ns, slow
      - a read-side root gate (``sg13g2_slgcp_1``) took 1.5 ns into its long wire
    * - slack, hold
-     - -0.54 ns, slow; -2.17 ns in shift and capture
-     - 0.05 ns margin at the placement estimate; no repair in the scan modes
+     - -0.54 ns at the slow corner, -2.17 ns in shift and capture
+     - 0.05 ns margin at the placement estimate and no repair in the scan modes
    * - slack, output hold
      - -0.36 ns, fast
      - the output pads fall 0.55 ns faster than they rise
@@ -42,8 +42,8 @@ and the goals passed. The failures, with their causes:
      - -2.58 ns, 780 flops
      - ``rst_n`` bypasses the synchronizers in test mode, and the link tree runs 2.5 ns behind its mux
    * - clocks
-     - slew 358 ps at typical; port skew 0.71 ns (link) and 2.43 ns (test modes)
-     - weak root gates; the link tree's lateness in test mode
+     - slew 358 ps at typical, port skew 0.71 ns (link) and 2.43 ns (test modes)
+     - weak root gates and the link tree's lateness in test mode
    * - electrical
      - 3.24 ns slew, 455 fF
      - long nets repaired only at the placement estimate

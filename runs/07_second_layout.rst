@@ -4,12 +4,12 @@ Run 07: second layout, with the fixes from the first sign-off run
 The whole flow was rebuilt from synthesis, because the RTL had changed during run 06 (link capture ignores pins
 held under reset). The new stages and settings:
 
-- a ``sg13g2_buf_16`` beside each root gate, ahead of the tree;
-- hold repair with a margin of 0.15 ns after the trees, and in ``shift`` and ``capture`` sessions of their own;
-- slew, capacitance, setup and hold repaired again on the global-route wires, with incremental rerouting;
-- the SRAM antenna diodes (1,168) and antenna repair after detailed routing;
-- two delay cells ahead of each output data pad;
-- the signal ports pinned on the bond pads' Metal5.
+- a ``sg13g2_buf_16`` beside each root gate, ahead of the tree
+- hold repair with a margin of 0.15 ns after the trees, and in ``shift`` and ``capture`` sessions of their own
+- slew, capacitance, setup and hold repaired again on the global-route wires, with incremental rerouting
+- the SRAM antenna diodes (1,168) and antenna repair after detailed routing
+- two delay cells ahead of each output data pad
+- the signal ports pinned on the bond pads' Metal5
 
 The stages took 54 s (synthesis) to 35 minutes (detailed route on three threads, plus 12 minutes to reroute the
 20 nets that got diodes after it). Global routing had no overflow. Detailed routing ended with no violation and no
@@ -18,8 +18,8 @@ built::
 
   SIGNOFF FAIL andover (not signed off): 8 passed; failed: routing, antenna, slack; open: clocks, electrical
 
-The ``routing`` and ``antenna`` failures are pending rows under which nothing fails any more, which were then
-removed, as were the test-mode removal rows.
+The ``routing`` and ``antenna`` failures come from pending rows under which nothing fails any more. Those rows were
+then removed, as were the test-mode removal rows.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +55,9 @@ removed, as were the test-mode removal rows.
      - 2.43
      - 2.21
 
-Output hold did not improve: with both corners in one session the forwarded clocks look tight for setup, so setup
+Output hold did not improve. With both corners in one session the forwarded clocks look tight for setup, so setup
 repair sized the delay cells down to buffers and removed 48 of them. The clock stage now marks them
-``dont_touch``. This change has not been built yet.
+``dont_touch``, and run 08 is the first layout built with that change.
 
 The stage report of the final database, with both corners in one session, shows the link inputs' setup at
 -0.59 ns, which sign-off does not see. That suggests the scan-mode hold repair padded the link inputs at the fast

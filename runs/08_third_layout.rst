@@ -14,7 +14,7 @@ The final stage's own timing report, with both corners loaded in one session, is
   worst slack min -3.56
 
 These figures are not sign-off's. With several corners loaded the forwarded clocks mix the corners' latencies (run
-02), so the output rows are not to be trusted. The link inputs are another matter: the capture flops of link 2 were
+02), so the output rows are not to be trusted. The link inputs are another matter. The capture flops of link 2 were
 placed east of the SRAMs, far from their south pads, because the placement has no region for the south band, and the
 clock reaches them late against the pin. A region guide for receivers 2 and 3 in the south band is the next change.
 Sign-off was not run on this layout, so DRC, LVS, IR drop and sign-off timing are unchecked here.

@@ -9,4 +9,4 @@ after the first synthesis to come nearest that count. Sign-off's ``size`` check 
 
 A context costs about 1,550 cells over the four links, not the 400 of the plan, and the count falls short of 32,000
 at every allowed value, so ``VC_CONTEXTS`` is 4. The idle-power rework of the aligner (run 10) later added a rotator,
-which brought the count to 40,806 at f89df2d. Nothing was padded or cut to move the count.
+which brought the count to 40,806 at f89df2d.

@@ -45,13 +45,14 @@ register-bank net kept 3.3 ns of slew even so and is listed.
 
 The hold misses of this run were in ``shift`` at the fast corner, which the two-corner sessions had not seen. Hold
 at the fast corner is now repaired in ``func``, ``shift`` and ``capture`` sessions of its own with a 0.15 ns margin,
-which took ``shift`` from -0.25 ns to +0.12 ns on the global-route wires. That change was not taken through
-routing here; the release run (run 16) has it.
+which took ``shift`` from -0.25 ns to +0.12 ns on the global-route wires. That change was taken through routing
+only in the release run (run 16).
 
-The project's own checks on this layout: gating 98.4%, SRAM enables none, reset X none, utilization 52.7%, the scan
-shift through all eight chains passed, and the IR drop per rail at 1.25 times full load was under 1%. The power
-ratios failed on the routed netlist: idle 24.0% and partial load 62.9% of full load. The clock trees, which the
-synthesized netlist of run 10 did not have, take 3.4 of the 6.0 mW at idle::
+On this layout the project's checks found 98.4% of flops behind a gate, no SRAM enabled at idle or on idle links,
+no control output unknown after reset, and utilization at 52.7%. The scan shift passed through all eight chains,
+and the IR drop per rail at 1.25 times full load was under 1%. The power ratios failed on the routed netlist, with
+idle at 24.0% and partial load at 62.9% of full load. The clock trees, which the synthesized netlist of run 10 did
+not have, take 3.4 of the 6.0 mW at idle::
 
   cts_buffers   2142 cells  2.455 mW
   flops         6149 cells  1.832 mW

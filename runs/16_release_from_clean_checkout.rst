@@ -3,8 +3,8 @@ Run 16: make signoff from a clean checkout
 
 A fresh clone of 37d8bac (RTL frozen at 097480d) ran ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` with an
 empty home and an empty build folder. It rebuilt the chip from synthesis to GDS in 35 minutes, ran sign-off in all
-four modes at the slow, typical and fast corners in 39 minutes (DRC most of it), then the project's checks on the
-final netlist, database and SPEF; 86 minutes in all. Sign-off's verdict::
+four modes at the slow, typical and fast corners in 39 minutes (DRC most of it), and then ran the project's checks on
+the final netlist, database and SPEF. The whole run took 86 minutes. Sign-off's verdict::
 
   SIGNOFF FAIL andover (not signed off): 24 passed; failed: slack; open: mutants, drc, clocks, electrical
 
@@ -63,4 +63,4 @@ The project's checks on the same layout:
 
 The hold miss lies on a path that the fast-corner repair at global route left with 0.12 ns. Routing and the
 repair on routed wires at the slow corner moved it by 0.19 ns. Run 17 adds a hold repair at the fast corner on the
-routed wires, and the own Activ and metal fill for the density rules.
+routed wires and the flow's own Activ and metal fill for the density rules.

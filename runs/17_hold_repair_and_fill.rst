@@ -1,10 +1,10 @@
-Run 17: hold repair on routed wires and own fill
-================================================
+Run 17: hold repair on routed wires and density fill
+====================================================
 
 The checkout of run 16 was brought to af9ae8f and ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` was run again
 in it. The stages up to detailed routing and its extraction kept their inputs, so make started at the repair on
 routed wires, whose script had changed. It added the hold repair at the fast corner on the extracted wires of that
-repair and the own Activ and metal fill, then ran sign-off and the project's checks.
+repair and the flow's own Activ and metal fill, then ran sign-off and the project's checks.
 
 The slow-corner repair found setup at -0.85 ns on the nominal extraction and left +0.16 ns, with 8 nets given a
 driver buffer and 131 nets routed again. The fast-corner repair then mended the scan path that missed hold in run 16
@@ -43,13 +43,13 @@ are now removed. Every mode meets setup and hold at every corner, and LVS, equiv
 ten bench runs, crossings, the grid, routing, antennas, power and sign-off's IR check pass. What stays open is the
 port skew in the scan modes (2.48 ns), 11 slew pins and 2 to 3 capacitance pins, and the mutant score.
 
-The project's checks gave the same figures as in run 16: the scan shift passes on all eight chains, the IR drop per
-rail is at most 0.84% at 1.25 times full load and 0.53% under BIST, gating is 98.4%, no SRAM is enabled at idle or
-on idle links, no control output is unknown after reset, utilization is 52.7%, and each check fails on its bad
-input, the fill included. The power ratios fail: idle 24.1% and partial load 63.1% of 25.13 mW.
+The project's checks gave the same figures as in run 16. The scan shift passes on all eight chains, and the IR drop
+per rail is at most 0.84% at 1.25 times full load and 0.53% under BIST. Gating is 98.4%, no SRAM is enabled at idle
+or on idle links, no control output is unknown after reset, and utilization is 52.7%. Each check fails on its bad
+input, the fill check included. The power ratios fail, with idle at 24.1% and partial load at 63.1% of 25.13 mW.
 
-A probe of the scan modes on the layout of run 16 held ``rst_n`` high by case analysis in ``shift``, as the shift procedure
-needs anyway, since a low ``rst_n`` clears the chains. The port registers of ``shift`` then fell from 4,000 to 64
-and the port skew from 2.48 to 1.79 ns at the slow corner, still over the 1.5 ns limit, because the SPI slave's
+A probe of the scan modes on the layout of run 16 held ``rst_n`` high by case analysis in ``shift``, as the shift
+procedure needs anyway, since a low ``rst_n`` clears the chains. The port registers of ``shift`` then fell from 4,000
+to 64 and the port skew from 2.48 to 1.79 ns at the slow corner, still over the 1.5 ns limit, because the SPI slave's
 flops on the ``spi_sclk`` tree arrive at 2.2 ns and the link capture flops behind the ``link_clk`` test mux at up to
-4.5 ns. That constraint changes the scan-mode repair and so needs a new layout; it has not been taken into the flow.
+4.5 ns. That constraint changes the scan-mode repair and so needs a new layout. It has not been taken into the flow.
