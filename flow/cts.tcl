@@ -427,7 +427,12 @@ report_worst_slack -min
 # clock takes the slow corner's latency against fast data, so the outputs' hold is left to the single-corner
 # check at sign-off, where the shared tree leaf gives it a margin.
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+
+# The moved link flops took their scan enable along, and repair_design leaves a net that case analysis holds
+# constant alone, so it runs with the test controls free, as at placement (run 21 found 3.1 ns of slew there)
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.15
 detailed_placement
