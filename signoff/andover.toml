@@ -63,8 +63,8 @@ reason = "10 pF board load on the output pads, beyond their Liberty capacitance 
 # Crossings between the three clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_link[*].u_fifo.u_write.wr_commit_gray", "u_core.u_sched.g_link[*].u_channel.rd_ptr_gray", "u_core.u_sched.g_link[*].u_channel.rd_ptr"]
-reason = "FIFO pointers in Gray code, so one bit changes at a time, through two-flop synchronizers; the Gray pointer's top bit equals the binary one, and synthesis keeps one flop for both"
+from = ["u_core.g_link[*].u_fifo.u_write.wr_commit_gray", "u_core.u_sched.g_link[*].u_channel.rd_ptr_gray"]
+reason = "FIFO pointers in Gray code, so one bit changes at a time, through two-flop synchronizers; the Gray pointer's top bit equals the binary one, and synthesis keeps the Gray flop for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,8 +120,3 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously, released through reset_sync in the core and link domains"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives rst_n directly"
