@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a
-case that broke the plan, how serious it was, the fix now in the specification, and the bench run or sign-off check
-that covers it. A second reading of the plan later added the rows R2-1 to R2-4.
+The plan was reviewed before design work against the requirements alone. Each row gives a case that broke the plan,
+how serious it was, the fix now in the specification, and the bench run or sign-off check that covers it. A second
+reading of the plan added the rows R2-1 to R2-4, and the change of the clock architecture for idle power added the
+rows CR-1 to CR-6.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +116,8 @@ Clock architecture for idle power
 
 The clocking change for idle power (root gates and ungated flops beside each root, no balancing of gates against
 flops, a gate on the test branch of ``core_clk``, ``link_clk`` at the southwest corner, ``rst_n`` held high in test
-mode) had the same kind of review, against the requirements and the changed specification alone, with the measured
-clock power of run 17 per tree.
+mode) was reviewed in the same way, against the requirements, the changed specification and the measured clock
+power of run 17 per tree. Of the ungated flops, only the ``link_clk`` ones stayed beside their root after run 18.
 
 .. list-table::
    :header-rows: 1

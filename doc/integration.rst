@@ -19,8 +19,9 @@ The pads of a side are spread evenly, each in the middle of an equal share of th
 corner cell in each corner. The order counts upwards from the south end on the west and east sides, and eastwards from
 the west end on the south and north sides. Each pad has a 70 um square bond pad in front of it, and the last column
 gives the bond pad's centre along the side in die coordinates. Across the side the centres lie 105 um inside the die
-edge (x = 105 um on the west, x = 2995 um on the east, y = 105 um on the south and y = 2995 um on the north). These are
-the positions of the routed layout of run 17, and the pad ring has not moved since the first layout (run 05).
+edge (x = 105 um on the west, x = 2995 um on the east, y = 105 um on the south and y = 2995 um on the north). The
+slots have not moved since the first layout (run 05). From run 18 on, ``link_clk`` takes the lowest signal slot of
+the west side, next to the southwest corner, and from run 20 on ``spi_sclk`` stands next to ``spi_miso``.
 
 West
 
@@ -28,13 +29,13 @@ West
 Order  Pad                Cell               Direction    Centre (um)
 =====  =================  =================  ===========  ===========
 1      ``IOVDD``          sg13g2_IOPadIOVdd  I/O supply   402
-2      ``link1_data[0]``  sg13g2_IOPadIn     in           566
-3      ``link1_data[1]``  sg13g2_IOPadIn     in           730
-4      ``link1_data[2]``  sg13g2_IOPadIn     in           894
-5      ``link1_data[3]``  sg13g2_IOPadIn     in           1058
-6      ``link1_ctl``      sg13g2_IOPadIn     in           1222
-7      ``VSS``            sg13g2_IOPadVss    core ground  1386
-8      ``link_clk``       sg13g2_IOPadIn     in           1550
+2      ``link_clk``       sg13g2_IOPadIn     in           566
+3      ``link1_data[0]``  sg13g2_IOPadIn     in           730
+4      ``link1_data[1]``  sg13g2_IOPadIn     in           894
+5      ``link1_data[2]``  sg13g2_IOPadIn     in           1058
+6      ``link1_data[3]``  sg13g2_IOPadIn     in           1222
+7      ``link1_ctl``      sg13g2_IOPadIn     in           1386
+8      ``VSS``            sg13g2_IOPadVss    core ground  1550
 9      ``VDD``            sg13g2_IOPadVdd    core supply  1714
 10     ``link0_ctl``      sg13g2_IOPadIn     in           1878
 11     ``link0_data[0]``  sg13g2_IOPadIn     in           2042
@@ -111,9 +112,9 @@ Order  Pad            Cell                 Direction    Centre (um)
 4      ``VDD``        sg13g2_IOPadVdd      core supply  1181
 5      ``core_clk``   sg13g2_IOPadIn       in           1427
 6      ``VSS``        sg13g2_IOPadVss      core ground  1673
-7      ``spi_sclk``   sg13g2_IOPadIn       in           1919
-8      ``spi_cs_n``   sg13g2_IOPadIn       in           2165
-9      ``spi_mosi``   sg13g2_IOPadIn       in           2411
+7      ``spi_cs_n``   sg13g2_IOPadIn       in           1919
+8      ``spi_mosi``   sg13g2_IOPadIn       in           2165
+9      ``spi_sclk``   sg13g2_IOPadIn       in           2411
 10     ``spi_miso``   sg13g2_IOPadOut30mA  out          2657
 =====  =============  ===================  ===========  ===========
 

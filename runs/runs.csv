@@ -19,3 +19,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 17_hold_repair_and_fill,2026-12-20,af9ae8f,sign-off,0.225,0.000,0.018,0,0,3025675,,,0.04/0.00,-0.85/-2.57,0.16/0.00
 18_idle_clock_clusters,2026-12-20,6b2b93e,global route (overflow 6590),,,,6590,,,,-1.31/-23.66,,,
 19_idle_clock_trees,2026-12-20,42e899e,layout,-0.03,-0.03,,0,,,-0.05/-0.58,-1.50/-38.02,-0.62/-0.62,-0.94/-11.17,-0.03/-0.03
+20_link_root_and_spi_pads,2026-12-20,e12cd2c,layout,0.026,0.000,,0,,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
