@@ -202,14 +202,17 @@ foreach inst [$block getInsts] {
   }
   lassign $depth depth_lo depth_hi
 
-  # Extent along the side: the pin less 5 um at each end, clear of the other net on the strap's layer
-  # and within the ring
+  # Extent along the side: the pin less 5 um at each end, clear of the other net on the strap's layer, and
+  # 10 um inside the ring's ends, where the ring's corner of the same net would leave a notch (TM2.b)
   if {$upright} {
-    set free [list [list [expr {max($pin_x0, $ring_x0) + 5 * $dbu}] [expr {min($pin_x1, $ring_x1) - 5 * $dbu}]]]
+    set free [list [list [expr {max($pin_x0 + 5 * $dbu, $ring_x0 + 10 * $dbu)}] \
+      [expr {min($pin_x1 - 5 * $dbu, $ring_x1 - 10 * $dbu)}]]]
   } else {
-    set free [list [list [expr {max($pin_y0, $ring_y0) + 5 * $dbu}] [expr {min($pin_y1, $ring_y1) - 5 * $dbu}]]]
+    set free [list [list [expr {max($pin_y0 + 5 * $dbu, $ring_y0 + 10 * $dbu)}] \
+      [expr {min($pin_y1 - 5 * $dbu, $ring_y1 - 10 * $dbu)}]]]
   }
   set blockers [shapes_of $other $strap_layer]
+
   if {$strap_layer eq $pin_layer} {
     set other_pin [expr {$other eq "VDD" ? "vdd" : "vss"}]
     set blockers [concat $blockers [pin_shapes $inst $other_pin $strap_layer]]
@@ -252,7 +255,50 @@ foreach inst [$block getInsts] {
   if {$span eq "" || [lindex $span 1] - [lindex $span 0] < 10 * $dbu} {
     error "Pad straps: no room for a strap at [$inst getName]"
   }
-  lassign $span along_lo along_hi
+  lassign $span room_lo room_hi
+
+  # Top-metal shapes wider than 30 um need slits (Slt.c), and wide lines that run side by side for more than
+  # 50 um need 5 um between them (TM2.bR), so the strap is 28 um wide. The ring's own pad stubs of the same net,
+  # which run beside it from pad to ring, lie either wholly under it or 5 um clear of it, since merged at its side
+  # they would pass 30 um. The core stripes only touch the ring and do not count.
+  set strap_width [expr {min(round(28.0 * $dbu), $room_hi - $room_lo)}]
+  set stubs {}
+  foreach shape [shapes_of $net_name $strap_layer] {
+    lassign $shape x0 y0 x1 y1 type
+    set across [expr {$upright ? [list $y0 $y1] : [list $x0 $x1]}]
+    set run [expr {min([lindex $across 1], $depth_hi) - max([lindex $across 0], $depth_lo)}]
+    if {$type ne "RING" && $run > 20 * $dbu} {
+      lappend stubs [expr {$upright ? [list $x0 $x1] : [list $y0 $y1]}]
+    }
+  }
+  set starts [list [expr {($room_lo + $room_hi - $strap_width) / 2}] $room_lo [expr {$room_hi - $strap_width}]]
+  foreach stub $stubs {
+    lappend starts [expr {([lindex $stub 0] + [lindex $stub 1] - $strap_width) / 2}]
+  }
+  set along_lo ""
+  foreach start $starts {
+    if {$start < $room_lo || $start + $strap_width > $room_hi} {
+      continue
+    }
+    set fits 1
+    foreach stub $stubs {
+      lassign $stub a b
+      set inside [expr {$a >= $start && $b <= $start + $strap_width}]
+      set clear [expr {$b <= $start - $strap_keepout || $a >= $start + $strap_width + $strap_keepout}]
+      if {!$inside && !$clear} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      set along_lo $start
+      break
+    }
+  }
+  if {$along_lo eq ""} {
+    error "Pad straps: no place for a strap at [$inst getName] beside the ring's stubs"
+  }
+  set along_hi [expr {$along_lo + $strap_width}]
   set strap [expr {$upright ? [list $along_lo $depth_lo $along_hi $depth_hi] : [list $depth_lo $along_lo $depth_hi $along_hi]}]
 
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
