@@ -490,6 +490,27 @@ must stay under 20% of full load, and idle is aimed at 10%. At idle only the rec
 descrambler run, together with the ungated tree trunks. No SRAM is enabled, and the core clock stops at the root
 gates.
 
+The table gives the three workloads on the final netlist of the release run with its parasitics at the typical
+corner, each in its window of the bench run, and the static IR drop of each core rail from the ten supply pads. The
+SRAM and pad figures rest on their Liberty views alone and are estimates. The pads' power is drawn from IOVDD and
+mostly charges the 10 pF board loads, so it is not on the core rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Of full load
+     - SRAMs (mW, estimate)
+     - Pads (mW, estimate)
+     - IR drop, VDD and VSS
+@SPEC_POWER_ROWS@
+
+The idle and partial-load limits are not met. The clock trees draw more than half of the standard-cell power in
+every workload, and the part that runs at idle (the ungated ``core_clk`` net over the east region and the link
+branches, which stay open while the receivers hold lock) is common to all three, so removing trunk buffers moved the
+ratios little (runs 18 to 20).
+
 Size
 ----
 

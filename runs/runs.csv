@@ -20,3 +20,5 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 18_idle_clock_clusters,2026-12-20,6b2b93e,global route (overflow 6590),,,,6590,,,,-1.31/-23.66,,,
 19_idle_clock_trees,2026-12-20,42e899e,layout,-0.03,-0.03,,0,,,-0.05/-0.58,-1.50/-38.02,-0.62/-0.62,-0.94/-11.17,-0.03/-0.03
 20_link_root_and_spi_pads,2026-12-20,e12cd2c,layout,0.026,0.000,,0,,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
+21_release_e12cd2c,2026-12-20,e12cd2c,sign-off,-0.391,-0.424,,0,10,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
+22_release_aa95802,2026-12-20,aa95802,sign-off (stopped in DRC),-0.038,-0.038,-0.085,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
