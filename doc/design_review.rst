@@ -169,20 +169,26 @@ power of run 17 per tree. Of the ungated flops, only the ``link_clk`` ones staye
 Status of the covering runs
 ---------------------------
 
-The bench runs named above all pass on the frozen RTL (097480d). The layout checks below come from sign-off and the
-project's checks on layouts of that RTL, runs 14 to 17.
+The bench runs named above pass on the RTL of the release run and, in sign-off's gate simulation, on its synthesized
+and final netlists (run 23, 2631e02). The layout checks below come from sign-off and the project's checks on that
+run unless a row names another.
 
 * DR-3: the ``remap`` run measures the first header byte at the pins against the interface's bound and passes. The
   output pads' delay is in sign-off's routed timing, which times ``out0_*`` and ``out1_*`` against their forwarded
-  clocks at every corner, and setup and hold of the outputs pass in runs 16 and 17.
-* DR-9: on the routed netlist with parasitics, idle is 24.0% and partial load 62.9% of full-load standard-cell power,
-  against 18% and 60% (runs 15 to 17). The clock trees, which the synthesized netlist of run 10 lacked, take 3.4 of the
-  6.0 mW at idle. Both ratios are open.
-* DR-10: the project's IR check reports each rail at 1.25 times full load and under the BIST workload (``mbist``,
-  link 0's pair under test). On the layout of run 17 the worst drops are 10.1 mV (0.84%) on VDD at 1.25 times full
-  load and 6.4 mV (0.53%) on VDD under BIST, against 2%. Sign-off's own IR check at full-load power passes too.
-* DR-11: ``spi_miso`` meets setup in ``func`` with 0.24 ns at the slow corner (run 15), and passes in runs 16 and 17.
-* DR-12: hold in ``shift`` and ``capture`` passes in sign-off at every corner in run 17. Run 16 missed it on one
-  scan path by 0.063 ns at the fast corner, which the hold repair on routed wires of run 17 mended. The scan shift
-  simulation on the final netlist passes through all eight chains (768 and 769 flops, every bit at its expected
-  cycle) in runs 16 and 17.
+  clocks at every corner, and the outputs meet setup and hold in run 23.
+* DR-9: on the routed netlist with parasitics, idle is 23.0% and partial load 62.7% of full-load
+  standard-cell power, against 18% and 60%. Both ratios are open. The clock trees draw more than half of the power
+  in every workload, and the part that runs at idle is common to all three (runs 18 to 20).
+* DR-10: the project's IR check reports each rail for the three workloads, at 1.25 times full load and under the
+  BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.48%, VSS 0.43% and under
+  BIST VDD 0.40%, VSS 0.43%, against 2%. Sign-off's own IR check passes too. Since run 21 every core supply pad has a strap of its
+  own into the ring, and the VDD drop at 1.25 times full load fell from 0.84% (run 17) to 0.42% (run 20).
+* DR-11: ``spi_miso`` meets setup in ``func`` in run 23, with its flop beside its pad and the ``spi_sclk`` pad next
+  to it. Run 19 missed it by 0.62 ns before that move.
+* DR-12: hold in ``shift`` and ``capture`` misses by 0.085 ns (typical) on one link input, whose tester timing the
+  repair on routed wires does not see. The scan shift simulation on the final netlist passes through all eight
+  chains.
+* CR-2: the link port registers meet the 0.6 ns limit in ``func`` at every corner in run 23, with eight delay cells
+  ahead of the link root-gate drivers.
+* CR-3 and CR-4: the ``resets``, ``contexts`` and ``stopped_resets`` runs pass. ``stopped_resets`` found a line sent
+  twice after a reset set and cleared with ``link_clk`` stopped, which 6ee15a5 and 367bffa mended in the read side.

@@ -120,8 +120,9 @@ Order  Pad            Cell                 Direction    Centre (um)
 
 There are five core supply pairs and four I/O pairs, and the north side has a core pair only. All pads share the
 core and I/O rails of the pad ring by abutment. The timing corners take the core at 1.08, 1.20 and 1.32 V and the
-I/O at 3.0, 3.3 and 3.6 V. Sign-off put the chip at 49.8 mW with its pads in the full-load bench run, and the static
-IR drop at 1.25 times full load was 0.84% on VDD and 0.48% on VSS against 2% (run 17).
+I/O at 3.0, 3.3 and 3.6 V. Each core supply pad has a strap of its own into the core ring. Sign-off put the chip at
+49.6 mW with its pads in the full-load bench run, and the static IR drop at 1.25 times full load was 0.48% on VDD and
+0.43% on VSS against 2% (run 23). The specification's power section gives the three workloads.
 
 ``test_mode`` and ``scan_en`` are tied low on the board for operation. The input pads have no pull resistor, so
 a floating test pin could take the clock trees over.
@@ -197,8 +198,9 @@ share a line with another slave only through an external buffer.
 
 Inputs are timed with 0.5 ns transitions and outputs into 10 pF, with 5% on-chip variation on cells and wires. The
 10 pF lies beyond the output pads' Liberty limit but within their delay tables, so sign-off times those pins as macro
-pins. In run 17 all four modes met setup with +0.225 ns and hold with +0.018 ns at the slow, typical and fast corners,
-with the outputs against their forwarded clocks and ``spi_miso`` included.
+pins. In run 23 every mode met setup and hold at the slow, typical and fast corners, with the outputs against their
+forwarded clocks and ``spi_miso`` included, except one ``spi_mosi`` setup path (-0.038 ns) and one scan-mode hold
+path on ``link0_data[1]`` (-0.085 ns), which the open items below list.
 
 Power-up and bring-up
 ---------------------
@@ -333,9 +335,9 @@ which all SRAMs pass reads 0x0000FF02 from ``BIST_STATUS`` and 0 from ``BIST_FAI
 
 The ``mbist`` bench run first starts the BIST during traffic and sees it refused. It then runs it with all resets
 held and checks the pass bits, ``BIST_FAIL`` and, afterwards, the lock and frames of each link. Sign-off's gate
-simulation repeats all ten bench runs, this one included, on the synthesized netlist and on the final netlist of the
-layout, from three random starts and from all ones, and it passed in run 17. The static IR drop under the BIST
-workload was 0.53% on VDD and 0.49% on VSS (run 17).
+simulation repeats all eleven bench runs, this one included, on the synthesized netlist and on the final netlist of
+the layout, from three random starts and from all ones, and it passed in run 23. The static IR drop under the BIST
+workload was 0.40% on VDD and 0.43% on VSS (run 23).
 
 The ``bist`` timing mode is analysed with ``link_clk`` held low, as a front end that stops its clock during the BIST
 would leave it. The bench keeps ``link_clk`` running with the links idle.
@@ -344,8 +346,8 @@ Test mode
 ---------
 
 In test mode a clock mux at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
-shifts on the one test clock, and the reset synchronizers are bypassed. The 6,148 flops form eight scan chains of
-768 or 769 flops (run 17), with nine lockup latches where a chain passes from one tree to another. Each scan output
+shifts on the one test clock, and the reset synchronizers are bypassed. The 6,152 flops form eight scan chains of
+769 flops (run 23), with nine lockup latches where a chain passes from one tree to another. Each scan output
 reaches its pad through a mux that ``test_mode`` selects.
 
 .. list-table::
@@ -421,7 +423,7 @@ Outline and views
    * - Item
      - Size and place
    * - Die
-     - 3100 x 3100 um, origin at its lower-left corner (9.61 mm2, run 17)
+     - 3100 x 3100 um, origin at its lower-left corner (9.61 mm2, run 23)
    * - Seal ring
      - 70 um wide, along the die edge
    * - Bond pads
@@ -430,11 +432,11 @@ Outline and views
      - 180 um deep, from 140 to 320 um inside the die edge, at a pitch of 164 um (west), 176 um (south), 88 um
        (east) and 246 um (north)
    * - Core
-     - 2396.16 x 2396.52 um from (351.84, 351.54), 5.742 mm2 (run 17)
+     - 2396.16 x 2396.52 um from (351.84, 351.54), 5.742 mm2 (run 23)
    * - Core ring
      - VDD outside and VSS inside, 4 um wide on TopMetal1 and TopMetal2, 2 um apart and 2 um from the core
    * - Utilization
-     - 52.7% of the core in cells and macros (run 17)
+     - 53.0% of the core in cells and macros (run 23)
 
 ``make views``, which ``make signoff`` also runs, writes the views below into ``build/andover/views`` from the final
 database. Each view is read back in a fresh tool session (the LEF and Liberty in OpenROAD, the netlist with each
@@ -489,55 +491,40 @@ shows each read-back failing on a broken view.
 Open items
 ----------
 
-The chip is not signed off. Run 17 (commit af9ae8f) met setup and hold in all modes and corners, found DRC and LVS
-clean, and passed equivalence and the gate simulation. Its verdict was SIGNOFF FAIL only because DRC still carried
-two pending rows for the density rules that the fill had cleared, and those rows are now removed. The items below
-remain open.
+The chip is not signed off. The release run (run 23, commit 2631e02) found DRC clean, LVS clean, and passed
+equivalence, the crossings and the gate simulation of every bench run on the final netlist. The items below remain
+open, each with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Figure (run 23)
      - Limit
-     - Run
-   * - Port skew in ``shift`` and ``capture``
-     - 2.48 ns at the slow corner, 1.54 ns typical
-     - 1.5 ns from the mean
-     - 17
-   * - Slew
-     - up to 2.62 ns on 11 pins at the slow corner
-     - 2.51 ns
-     - 17
-   * - Capacitance
-     - up to 315 fF in ``func`` and 413 fF in ``shift``
-     - 300 fF
-     - 17
    * - Idle standard-cell power
-     - 24.1% of 25.13 mW at full load
+     - 23.0% of 25.12 mW at full load
      - 18%
-     - 17
    * - Partial-load standard-cell power
-     - 63.1% of full load
+     - 62.7% of full load
      - 60%
-     - 17
+   * - Port skew in ``shift`` and ``capture``
+     - 2.71 ns at the slow corner, 1.65 ns typical
+     - 1.5 ns from the mean
+   * - Setup in ``func`` and ``bist``
+     - -0.038 ns on ``spi_mosi`` to the SPI shift register
+     - 0
+   * - Hold in ``shift`` and ``capture``
+     - -0.085 ns typical on ``link0_data[1]``
+     - 0
+   * - Slew
+     - 2.73 ns on 4 pins at the slow corner
+     - 2.51 ns
    * - Mutants caught
-     - 24 of 30 (80%)
+     - 25 of 30 (83%)
      - 85%
-     - 17
 
-The port skew comes from test mode, where every flop with a reset is a port register because the tester drives
-``rst_n`` past the synchronizers. The ``core_clk`` flops are clocked from 1.53 ns and the ``link_clk`` flops behind
-their test mux up to 6.40 ns. With ``rst_n`` held high by case analysis in ``shift``, as the shift procedure above
-holds it, the skew on the layout of run 16 fell to 1.79 ns, still over the limit, and that constraint needs a new
-layout.
-
-The slew and capacitance misses are on long register-bank, scheduler and BIST nets that the repair on routed wires
-leaves over the limit. Run 16 gave the same power ratios as run 17, and run 15 gave 24.0% and 62.9%. At idle the
-clock trees take 3.4 of the 6.0 mW, mostly in the buffers of the ungated ``core_clk`` registers and of the open
-link branches.
-
-The six surviving mutants change nothing that the bench sees at the pins. They are the BIST port A clock edge, an SPI
-answer that is always ready inside the turnaround at 10 MHz, a power-only counter of the link root gate, two flops
-whose missing reset is refilled by the clocks that run under reset, and a discard flag that matters only if a
-context is enabled while its packet is being discarded.
+For the board, the setup miss on ``spi_mosi`` is 38 ps against the 40 ns input delay that the SPI budget allows the
+master, and the hold miss is in the scan modes only, on a tester input. In test mode the ``link_clk`` trees reach
+their flops through the test mux at the southwest corner, about 2.7 ns after the ``core_clk`` flops, so the tester
+should strobe with that spread in mind. The power ratios are a limit of the current clock trees, which draw more
+than half of the power in every workload.

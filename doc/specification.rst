@@ -504,7 +504,36 @@ mostly charges the 10 pF board loads, so it is not on the core rails.
      - SRAMs (mW, estimate)
      - Pads (mW, estimate)
      - IR drop, VDD and VSS
-@SPEC_POWER_ROWS@
+   * - Full load
+     - 25.12
+     - 100.0%
+     - 0.783
+     - 92.9
+     - 0.38%, 0.34%
+   * - Partial load
+     - 15.75
+     - 62.7%
+     - 0.393
+     - 46.2
+     - 0.29%, 0.27%
+   * - Idle
+     - 5.79
+     - 23.0%
+     - 0.005
+     - 0.1
+     - 0.22%, 0.22%
+   * - Full load x1.25 (limit 2%)
+     -
+     -
+     -
+     -
+     - 0.48%, 0.43%
+   * - Memory BIST, link 0's pair
+     -
+     -
+     -
+     -
+     - 0.40%, 0.43%
 
 The idle and partial-load limits are not met. The clock trees draw more than half of the standard-cell power in
 every workload, and the part that runs at idle (the ungated ``core_clk`` net over the east region and the link

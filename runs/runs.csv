@@ -22,3 +22,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 20_link_root_and_spi_pads,2026-12-20,e12cd2c,layout,0.026,0.000,,0,,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
 21_release_e12cd2c,2026-12-20,e12cd2c,sign-off,-0.391,-0.424,,0,10,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
 22_release_aa95802,2026-12-20,aa95802,sign-off (stopped in DRC),-0.038,-0.038,-0.085,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
+23_release_2631e02,2026-12-20,2631e02,sign-off,-0.038,-0.038,-0.085,0,0,3040679,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
