@@ -68,4 +68,6 @@ The project's checks, run on a copy of the final folder while the release's own 
 
 Gating stays at 98.4%, no SRAM is enabled at idle or on idle links, no control output is unknown after reset, and
 the scan shift passes on all eight chains of 769 flops. ``signoff run signoff/andover.toml --release`` followed on the
-same build folder and, with items open, could not pass.
+same build folder::
+
+  SIGNOFF FAIL andover (not signed off): 26 passed; failed: mutants, slack, clocks, electrical

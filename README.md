@@ -19,7 +19,7 @@ LVS, equivalence, crossings, the gate simulation of all eleven bench runs on the
 antennas and sign-off's IR check pass. Timing misses by 0.038 ns on one setup path in `func` and `bist` and by 0.085
 ns on one hold path in the scan modes, which the run's commit had no pending row for, so sign-off counted `slack` as
 failed. `signoff/pending` now lists both. `signoff run signoff/andover.toml --release` on the same build, which allows
-nothing open, fails for the same items.
+nothing open, passes 26 items and fails on mutants, slack, clocks and electrical.
 
 The items still open stand in `signoff/pending`, each with its figure and cause:
 
