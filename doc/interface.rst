@@ -275,7 +275,9 @@ falling edge. A frame is 64 clocks with ``spi_cs_n`` low, most significant bit f
 A write takes effect in the register within 1 us after the 64th rising edge, whether or not ``spi_cs_n`` rises
 earlier. A frame that ends before its 64th clock, or with another command, has no effect. Raising ``spi_cs_n`` resets the
 bit count, so the next frame starts afresh. A read of an address that is not listed returns 0. A write to a read-only or
-unlisted address has no effect. Consecutive frames need ``spi_cs_n`` high for at least 100 ns.
+unlisted address has no effect. A read that the core has not answered by the end of the turnaround, as when ``core_clk`` is
+not running, returns 0. Until that answer arrives, further frames are ignored, so reads return 0 and writes are lost.
+The late answer is dropped, and the first frame after ``core_clk`` runs again is served as usual. Consecutive frames need ``spi_cs_n`` high for at least 100 ns.
 
 Registers
 ---------

@@ -76,7 +76,7 @@ OP = {
     "SPI_RANGE": 0x06, "SPI_POLL": 0x07, "CHIP_RESET": 0x08, "PAUSE": 0x09, "RESUME": 0x0A,
     "WAIT_OUT_HDR": 0x0B, "WAIT_DRAIN": 0x0C, "CHECK_LATENCY": 0x0D, "EDGE_MARK": 0x0E,
     "CHECK_NO_EDGES": 0x0F, "CHECK_QUIET": 0x10, "LINK_CLOCK": 0x11, "FIGURES": 0x12, "WAIT_SENT": 0x13,
-    "CONTINUE": 0x14, "WAIT_EDGE": 0x15, "MARK": 0x16, "WAIT_LINE": 0x17, "END": 0xFF,
+    "CONTINUE": 0x14, "WAIT_EDGE": 0x15, "MARK": 0x16, "WAIT_LINE": 0x17, "CORE_CLOCK": 0x18, "END": 0xFF,
 }
 
 # expected entry flags, shared with the output monitor
@@ -186,6 +186,9 @@ class Scenario:
                 note=note or ("link_clk " + ("runs" if running else "stopped")
                               + (f" {delay_ns} ns after this step" if delay_ns else "")))
         self.stopped = not running
+
+    def core_clock(self, running, note=""):
+        self.op("CORE_CLOCK", int(running), note=note or ("core_clk runs" if running else "core_clk held low"))
 
     def wait_edge(self, link, record, note=""):
         self.op("WAIT_EDGE", link, record, note=note or f"link {link} at record {record}")
@@ -1222,6 +1225,20 @@ def spi():
     sc.op("LINK_CLOCK", 1, note="link_clk running")
     sc.wait_ns(2000)
     sc.read(link_register(1, "BLOCKS_CORRECTED"), 0, note="link register with link_clk")
+
+    # frames while core_clk is stopped
+    remap = link_register(2, "REMAP", 3)
+    sc.read(CHIP_ID, 0x414E4401, note="CHIP_ID with core_clk running")
+    sc.core_clock(False)
+    sc.read(CHIP_ID, 0, note="unanswered read returns 0, not the last answer")
+    sc.write(remap, 0xA0, "write while the read is unanswered")
+    sc.read(remap, 0, note="read while the first one is unanswered")
+    sc.core_clock(True)
+    sc.wait_ns(1000, note="pending read answered")
+    sc.read(CHIP_ID, 0x414E4401, note="CHIP_ID with core_clk running again")
+    sc.read(remap, 0x51, note="write without core_clk was lost")
+    sc.write(remap, 0xA0)
+    sc.read(remap, 0xA0, note="write took effect")
 
     # a frame in the first spi_sclk cycle after rst_n rises
     sc.op("CHIP_RESET", OUT_ENABLE, 500, 0x1, note="chip reset, then write in the first cycle")

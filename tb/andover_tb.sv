@@ -31,10 +31,12 @@ module andover_tb;
   localparam logic [7:0] WAIT_EDGE = 8'h15;
   localparam logic [7:0] MARK = 8'h16;
   localparam logic [7:0] WAIT_LINE = 8'h17;
+  localparam logic [7:0] CORE_CLOCK = 8'h18;
   localparam logic [7:0] END = 8'hFF;
 
   real  period_ns;
   logic core_clk;
+  logic core_running;
   logic link_clk;
   logic link_running;
   logic rst_n;
@@ -105,15 +107,16 @@ module andover_tb;
 
   spi_master u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
-  // clocks
+  // core_clk, which can be held low
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 10.0;
     end
     core_clk = 1'b0;
+    core_running = 1'b1;
     forever begin
       #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_running ? ~core_clk : 1'b0;
     end
   end
 
@@ -383,6 +386,7 @@ module andover_tb;
     part_summary();
     rst_n = 1'b0;
     link_running = 1'b1;
+    core_running = 1'b1;
     part = name;
     u_link0.load(part);
     u_link1.load(part);
@@ -466,6 +470,7 @@ module andover_tb;
           end
         end
         LINK_CLOCK: set_link_clock(a[0], int'(b));
+        CORE_CLOCK: core_running = a[0];
         FIGURES: figures(step);
         WAIT_SENT: wait_sent(step, int'(a), int'(b), int'(c), int'(d));
         WAIT_LINE: wait_lines(step, int'(a), int'(b), int'(c));
