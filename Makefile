@@ -73,7 +73,11 @@ INPUTS_5_2_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_2_route.odb
 INPUTS_5_3_eco = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 INPUTS_5_3_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_3_eco.odb
 INPUTS_5_4_hold = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
-INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_4_hold.odb
+INPUTS_5_4_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_4_hold.odb
+INPUTS_5_5_shift = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_4_hold.odb $(BUILD)/5_4_hold.spef
+INPUTS_5_5_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_5_shift.odb
+INPUTS_5_6_capture = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_5_shift.odb $(BUILD)/5_5_shift.spef
+INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_capture.odb
 INPUTS_6_gds = flow/gds.py flow/fill.py $(BUILD)/final/andover_chip.def
 SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 
@@ -180,10 +184,26 @@ $(BUILD)/5_4_hold.odb: $(BUILD)/5_4_hold.digest
 	PREVIOUS_DB=$(BUILD)/5_3_eco.odb ROUTE_SPEF=$(BUILD)/5_3_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=fast \
 	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_4_hold_drc.rpt $(call OPENROAD_STAGE,5_4_hold,eco)
 
+# Hold in the scan modes on routed wires: their tester inputs are timed against core_clk, which no stage
+# before sees once routed
+$(BUILD)/5_4_hold.spef: $(BUILD)/5_4_spef.digest
+	PREVIOUS_DB=$(BUILD)/5_4_hold.odb STAGE_SPEF=$@ $(call OPENROAD_STAGE,5_4_spef,extract)
+
+$(BUILD)/5_5_shift.odb: $(BUILD)/5_5_shift.digest
+	PREVIOUS_DB=$(BUILD)/5_4_hold.odb ROUTE_SPEF=$(BUILD)/5_4_hold.spef SDC_FILE=constraints/shift.sdc ECO_CORNER=fast \
+	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_5_shift_drc.rpt $(call OPENROAD_STAGE,5_5_shift,eco)
+
+$(BUILD)/5_5_shift.spef: $(BUILD)/5_5_spef.digest
+	PREVIOUS_DB=$(BUILD)/5_5_shift.odb STAGE_SPEF=$@ $(call OPENROAD_STAGE,5_5_spef,extract)
+
+$(BUILD)/5_6_capture.odb: $(BUILD)/5_6_capture.digest
+	PREVIOUS_DB=$(BUILD)/5_5_shift.odb ROUTE_SPEF=$(BUILD)/5_5_shift.spef SDC_FILE=constraints/capture.sdc ECO_CORNER=fast \
+	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_6_capture_drc.rpt $(call OPENROAD_STAGE,5_6_capture,eco)
+
 # Final database, DEF and netlist
 $(BUILD)/final/andover_chip.odb: $(BUILD)/6_final.digest
 	mkdir -p $(@D)
-	PREVIOUS_DB=$(BUILD)/5_4_hold.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	PREVIOUS_DB=$(BUILD)/5_6_capture.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
 	  STAGE_DEF=$(BUILD)/final/andover_chip.def STAGE_REPORT=$(BUILD)/reports/6_final_timing.rpt \
 	  STAGE_IMAGE=$(BUILD)/final/andover_chip.png $(call OPENROAD_STAGE,6_final,final)
 

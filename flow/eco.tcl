@@ -1,4 +1,5 @@
-# Repair on the routed wires at one corner: slew, capacitance and setup at the slow corner, hold at the fast one
+# Repair on the routed wires at one corner: slew, capacitance and setup at the slow corner, hold at the fast one,
+# in the mode of the stage's SDC
 
 # Detailed routing runs some long nets well past their global-route estimate: weak gates then drive 150 to
 # 270 fF and miss setup by up to 0.85 ns, a few nets pass the slew and capacitance limits, and a scan path
@@ -32,7 +33,10 @@ foreach inst [$block getInsts] {
 
 # The extracted wires are nominal and sign-off takes 1.12 times their capacitance at the slow corner, so the
 # margins cover that step
-set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+set functional [expr {[file tail $::env(SDC_FILE)] eq "func.sdc"}]
+if {$functional} {
+  set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+}
 remove_fillers
 global_route -start_incremental
 
@@ -47,16 +51,71 @@ proc repair {args} {
     read_spef $::env(ROUTE_SPEF)
   }
 }
+
+# Run 23's scan-mode hold read 0.009 ns worse at the typical corner than at the fast one, so the scan modes
+# keep a wider margin
 if {$corner eq "fast"} {
-  repair repair_timing -hold -hold_margin 0.05
+  repair repair_timing -hold -hold_margin [expr {$functional ? 0.05 : 0.1}]
 } else {
   repair repair_design -slew_margin 15 -cap_margin 15
   repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
 }
 
+# Hold cells that the scan modes' repair put on a functional path stay where setup then misses (run 23: ten
+# delay cells between spi_mosi and the SPI shift register, 0.5 ns over the shift-mode hold at the fast corner).
+# The repair here sees only the functional mode and leaves them, so each path still short of the margin gets
+# the hold repair's delay cells nearest the endpoint swapped for plain buffers, one at a time. The scan-mode
+# stages that follow repair any hold this gives away.
+proc trim_hold_cells {margin} {
+  set swapped 0
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $margin] {get_full_name [get_property $path_end endpoint]}]
+  foreach name $endpoints {
+    set endpoint [expr {[llength [get_pins -quiet $name]] ? [get_pins $name] : [get_ports $name]}]
+    for {set step 0} {$step < 4} {incr step} {
+      set path_end [lindex [find_timing_paths -path_delay max -to $endpoint -sort_by_slack] 0]
+      if {$path_end eq ""} {
+        break
+      }
+      set slack [get_property $path_end slack]
+      if {$slack >= $margin} {
+        break
+      }
+      set delay_cells {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
+              && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+            lappend delay_cells $cell
+          }
+        }
+      }
+      if {![llength $delay_cells]} {
+        break
+      }
+      set cell [lindex $delay_cells end]
+      puts "Trim: [get_full_name $cell] ([get_property $cell ref_name]) to sg13g2_buf_1 for $name at [format %.3f $slack] ns"
+      replace_cell $cell sg13g2_buf_1
+      incr swapped
+    }
+  }
+  puts "Trim: $swapped delay cells swapped for buffers"
+}
+if {$corner eq "slow"} {
+  trim_hold_cells 0.15
+  report_worst_slack -max
+}
+
 # repair_design rebuffers by its own estimate of the wires, which passes a few of the nets that the extraction
-# fails. Each such net gets a strong buffer beside its driver, which then drives only that buffer.
+# fails. Each such net gets a strong buffer beside its driver, which then drives only that buffer. At the slow
+# corner the nets are listed against the Liberty slew limit less 15%, because sign-off takes 1.12 times the
+# extracted capacitance there (run 23: 2.73 ns on a net that passed here).
 set violations [file join [file dirname $::env(STAGE_DB)] reports [file rootname [file tail $::env(STAGE_DB)]]_violations.rpt]
+if {$corner eq "slow"} {
+  set_max_transition [expr {2.5074 / 1.15}] [current_design]
+}
 report_check_types -max_slew -max_capacitance -violators > $violations
 set drivers {}
 set stream [open $violations]
