@@ -223,18 +223,26 @@ chains of equal length. The frozen RTL has 6,148 flops, so each chain holds 768 
      - receivers 2 and 3 and their FIFO write sides, then ``core_clk`` flops of the lower half
 
 Each chain starts with the falling-edge capture flops of its receivers, runs through its ``link_clk`` flops in the
-order of a Hilbert curve over the core, and ends with its share of the ``core_clk`` flops, ordered the same way
-and oriented towards its output pad. Chain 0 also carries the SPI slave, between two halves of its ``core_clk``
+order of a Hilbert curve over the core, then through its share of the ``core_clk`` flops, ordered the same way,
+and ends on one more receiver flop. Chain 0 also carries the SPI slave, between two halves of its ``core_clk``
 flops, so that in operation every scan path between trees is a bounded ``core_clk`` crossing. The scan input is
 the input pad's core-side net, and the scan output reaches its pad through an ``sg13g2_mux2_1`` that ``test_mode``
-selects. The shift enable at every flop is the ``scan_en AND test_mode`` gate that the floorplan stage adds.
+selects. The other ten output pads get the same mux with a tie-low cell on its test input. The shift enable at
+every flop is the ``scan_en AND test_mode`` gate that the floorplan stage adds.
+
+The first and last flop of a chain are port registers in ``shift`` and ``capture``, as are the link capture flops
+and the SPI slave's flops on ``spi_mosi``, ``spi_cs_n`` and ``spi_miso``. In test mode ``core_clk`` reaches the
+``link_clk`` trees through the test mux about 3 ns after its own flops at the slow corner, so a chain that ended
+on a ``core_clk`` flop, or an output pad driven by a builder's flop, put a port register that far from the mean
+(2.71 ns, run 23). The ends are therefore receiver flops, which share the capture flops' branch of the tree, and
+not the FIFO write side or the ungated flops beside the mux, which sit 1 ns later and 2 ns earlier.
 
 Where a chain passes from one tree to another on the same edge, it goes through an ``sg13g2_dllrq_1`` lockup latch
 with ``RESET_B`` tied high and ``GATE_N`` on the launching flop's clock. The latch holds the old bit until the
 launching clock falls, so the later tree still captures it. A rising-edge flop that feeds a falling-edge flop in
 another tree needs no latch, since the half period gives the same margin, and a latch there would race the
-capture. The chains have nine latches: one from ``link_clk`` to ``core_clk`` in every chain, and one from
-``spi_sclk`` to ``core_clk`` in chain 0. No chain and no tree's part of a chain ends on the first stage of a
+capture. The chains have 17 latches: one from ``link_clk`` to ``core_clk`` and one back in every chain, and one
+from ``spi_sclk`` to ``core_clk`` in chain 0. No chain and no tree's part of a chain ends on the first stage of a
 synchronizer. The stage writes the order of every chain, scan input first, to ``scan_chains.rpt`` in the build's
 reports.
 
@@ -287,6 +295,14 @@ their muxes and clock up to 2.5 ns after the ``core_clk`` flops, so this pass pa
 inputs that the tester drives. ``clock_tree.rpt`` in the build's reports gives the
 insertion delay and skew of every tree and every gated branch.
 
+The ``spi_sclk`` test mux takes ``core_clk`` from the same gate as the ``link_clk`` one, but it stands on the north
+side beside its pad, so the SPI slave clocks about 1.6 ns before the link capture flops in test mode at the slow
+corner. Its flops on ``spi_mosi``, ``spi_cs_n`` and ``spi_miso`` are port registers there, beside the link capture
+flops and the chains' ends. Delay cells on the mux's test input, which operation never uses, bring the slave's mean
+arrival within 0.7 ns of the capture flops'. Closer would cost setup on ``spi_mosi``: the tester may change it at
+the clock edge, so its hold delay grows with the slave's test arrival, and in operation the same path has 8 ns
+after a 40 ns input delay.
+
 Routing and fill
 ----------------
 
@@ -310,11 +326,19 @@ follow global routing, each with only one corner's views: slew, capacitance, set
 (margin 0.05 ns) at the slow corner, then hold at the fast one. Every ``repair_design`` also buffers any wire longer
 than 1,000 um, which at the estimate's 0.17 fF/um and eight pins comes to about 215 fF against the Liberty limit
 of 300 fF. After detailed routing the database is extracted in a session of its own, since extraction rewrites the
-router's patches, and a repair at the slow corner runs on those wires with 15% slew and capacitance margins and a
-setup margin of 0.15 ns, which covers sign-off's 1.12 times the nominal capacitance. A second one at the fast corner
-repairs hold on the wires of the first. Only the nets of the cells that they add, move or resize lose their wires and
-are routed again. A repair that stops on a net whose global-route guides no longer reach all its pins runs again on
-estimated wires (run 20).
+router's patches. Four repairs follow, each on the extracted wires of the one before and each in a session of its
+own: hold at the fast corner in ``func``, ``shift`` and ``capture``, then slew, capacitance and setup at the slow
+corner with 15% margins and a setup margin of 0.15 ns, on wires whose capacitance is scaled by sign-off's 1.12.
+Only the nets of the cells that they add, move or resize lose their wires and are routed again. A repair that
+stops on a net whose global-route guides no longer reach all its pins runs again on estimated wires (run 20).
+
+Setup comes last because the scan modes' hold delay on the tester inputs lies on their functional paths too. A
+string of hold cells serves the tightest of the endpoints behind it, and the others keep 0.35 to 0.55 ns of
+scan-mode hold at the fast corner, so a functional path that still misses the setup margin gets the hold cells
+nearest its endpoint swapped for plain buffers, one at a time and at most three. The setup repair itself leaves
+the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint behind them (run 26). Nets
+still over the slew limit less 5%, and SRAM inputs over their own tighter limit less 5%, get a strong buffer
+beside the driver.
 
 The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond
 pad's Metal5, so that no signal net reaches above the signal layers.

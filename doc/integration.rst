@@ -347,8 +347,14 @@ Test mode
 
 In test mode a clock mux at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
 shifts on the one test clock, and the reset synchronizers are bypassed. The 6,152 flops form eight scan chains of
-769 flops (run 23), with nine lockup latches where a chain passes from one tree to another. Each scan output
-reaches its pad through a mux that ``test_mode`` selects.
+769 flops, with 17 lockup latches where a chain passes from one tree to another. Each scan output reaches its pad
+through a mux that ``test_mode`` selects, and the other ten output pads are held low in test mode.
+
+Every chain starts and ends on a receiver flop, so that the flops that the tester drives and observes all lie on
+the ``link_clk`` trees, which ``core_clk`` reaches through the test mux about 3 ns after its own flops at the slow
+corner. The ``spi_sclk`` tree's test input passes delay cells that bring the SPI slave's flops close to them. The
+port registers of ``shift`` and ``capture`` then lie within 1.18 ns of their mean at the slow corner, against the
+limit of 1.5 ns (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -360,12 +366,13 @@ reaches its pad through a mux that ``test_mode`` selects.
    * - 0 to 3
      - ``link0_data[3:0]``
      - ``out0_data[3:0]``
-     - receivers 0 and 1 with their FIFO write sides, then ``core_clk`` flops of the upper half of the core, and the
-       SPI slave in chain 0
+     - receivers 0 and 1 with their FIFO write sides, then ``core_clk`` flops of the upper half of the core, the
+       SPI slave in chain 0, and one receiver flop last
    * - 4 to 7
      - ``link2_data[3:0]``
      - ``out1_data[3:0]``
-     - receivers 2 and 3 with their FIFO write sides, then ``core_clk`` flops of the lower half
+     - receivers 2 and 3 with their FIFO write sides, then ``core_clk`` flops of the lower half, and one receiver
+       flop last
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +407,9 @@ reaches its pad through a mux that ``test_mode`` selects.
    * - ``out0_data[3:0]``, ``out1_data[3:0]``
      - scan outputs
      - scan outputs
+   * - ``out0_data[7:4]``, ``out1_data[7:4]``, ``out0_valid``, ``out1_valid``
+     - low
+     - low
 
 ``rst_n`` is held high in both shift and capture. The reset synchronizers are bypassed in test mode, so ``rst_n``
 reaches the flops directly, and a low level would clear the chains.

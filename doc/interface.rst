@@ -57,7 +57,8 @@ Pins
      - test controls, both low in normal operation
 
 In test mode, chain k (k = 0 to 7) takes its scan input from ``link0_data[k]`` (k below 4) or ``link2_data[k-4]`` and
-drives ``out0_data[k]`` or ``out1_data[k-4]``.
+drives ``out0_data[k]`` or ``out1_data[k-4]``. The other output pins, ``outM_data[7:4]`` and ``outM_valid``, are held
+low in test mode.
 
 Link layer
 ----------

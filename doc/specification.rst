@@ -435,6 +435,11 @@ flop with a reset, the chains included. Both test-mode constraints set it by cas
 simulation holds it high too. After test mode the reset synchronizers and the link and flush holds contain pattern
 data, so ``rst_n`` must be pulsed low with ``test_mode`` low before normal operation.
 
+The output pins that carry no chain, ``outM_data[7:4]`` and ``outM_valid``, are held low in test mode. Every chain
+starts and ends on a receiver flop. The tester then drives and strobes only flops of the ``link_clk`` trees and of
+the SPI slave, whose test clock passes delay cells to meet them, so the port registers of both test modes lie within
+the 1.5 ns port skew, 3% of the test period, at every corner.
+
 Budgets
 -------
 

@@ -123,13 +123,17 @@ proc clock_driver {net} {
 }
 
 # Forwarded clocks: each clock pad takes its clock from the tree's leaf at its builder's pad registers, so
-# clock and data leave the tree together and the pad delays cancel
+# clock and data leave the tree together and the pad delays cancel. The register lies behind buffers and the
+# test-mode output mux.
 proc driving_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         return [driving_inst [[$inst findITerm A] getNet]]
+      }
+      if {[regexp {^(scan|test)_out_mux_} [$inst getName]]} {
+        return [driving_inst [[$inst findITerm A0] getNet]]
       }
       return $inst
     }
@@ -418,6 +422,50 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 puts "CTS: $link_delays delay cells ahead of the link root-gate drivers"
+
+# The spi_sclk tree in test mode. Its flops that take spi_mosi and spi_cs_n and drive spi_miso are port
+# registers beside the link capture flops, but its test clock comes from the same gate as the link trees'
+# and reaches them about 1.6 ns earlier at the slow corner. Delay cells ahead of the mux's test input, which
+# only test mode uses, bring their mean arrival within 0.7 ns of the link capture flops'. No closer: the
+# tester's spi_mosi needs as much hold delay as the SPI clock arrives late, out of the 8 ns that setup leaves
+# it in operation, and at 0.4 ns the repairs could no longer meet both (run 26).
+proc test_arrivals {} {
+  set link {}
+  set spi {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set name [get_full_name $pin]
+    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    if {[regexp {g_link\[[0-3]\]\.u_rx/u_capture\.} $name]} {
+      lappend link $arrival
+    } elseif {[regexp {u_regs\.u_slave\.} $name]} {
+      lappend spi $arrival
+    }
+  }
+  if {![llength $link] || ![llength $spi]} {
+    error "CTS: no link capture or SPI slave registers to time in test mode"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$link] / [llength $link]}] [expr {[tcl::mathop::+ {*}$spi] / [llength $spi]}]]
+}
+set spi_mux [lindex [dict get $roots spi_sclk] 0]
+set_case_analysis 1 [get_ports test_mode]
+set spi_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  lassign [test_arrivals] link_mean spi_mean
+  puts [format "CTS: test mode, link capture flops at %.3f ns, SPI slave flops at %.3f ns" $link_mean $spi_mean]
+  set gap [expr {$link_mean - $spi_mean}]
+  if {$gap < 0.7} {
+    break
+  }
+  set test_pin [$spi_mux findITerm A1]
+  set master [expr {$gap > 1.1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  buffer_loads [$test_pin getNet] [list $test_pin] $master spi_test_delay_$spi_delays [center $spi_mux]
+  [$block findNet spi_test_delay_${spi_delays}_out] setSigType CLOCK
+  incr spi_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_case_analysis 0 [get_ports test_mode]
+puts "CTS: $spi_delays delay cells ahead of the spi_sclk mux's test input"
 
 report_worst_slack -max
 report_worst_slack -min

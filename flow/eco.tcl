@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The extracted wires are nominal and sign-off takes 1.12 times their capacitance at the slow corner, so the
-# margins cover that step
+# The wires of the slow corner's stage carry sign-off's 1.12 times the extracted capacitance; the margins
+# cover the rest of the step to sign-off
 set functional [expr {[file tail $::env(SDC_FILE)] eq "func.sdc"}]
 if {$functional} {
   set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
@@ -57,22 +57,33 @@ proc repair {args} {
 if {$corner eq "fast"} {
   repair repair_timing -hold -hold_margin [expr {$functional ? 0.05 : 0.1}]
 } else {
+  # The hold cells stay as they are for the setup repair: sized up, they serve the worst endpoint behind a
+  # shared string and give away scan-mode hold at every other one (run 26: -0.29 ns from spi_mosi to the SPI
+  # request address). The trim below takes them one at a time nearest the endpoint instead.
+  set hold_cells [lmap inst [$block getInsts] {expr {[regexp {(^|/)hold[0-9]+$} [$inst getName]] ? $inst : [continue]}}]
+  foreach inst $hold_cells {
+    $inst setDoNotTouch 1
+  }
   repair repair_design -slew_margin 15 -cap_margin 15
   repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  foreach inst $hold_cells {
+    $inst setDoNotTouch 0
+  }
 }
 
-# Hold cells that the scan modes' repair put on a functional path stay where setup then misses (run 23: ten
-# delay cells between spi_mosi and the SPI shift register, 0.5 ns over the shift-mode hold at the fast corner).
-# The repair here sees only the functional mode and leaves them, so each path still short of the margin gets
-# the hold repair's delay cells nearest the endpoint swapped for plain buffers, one at a time. The scan-mode
-# stages that follow repair any hold this gives away.
+# Hold cells that the scan modes' repair put on a tester input's functional path stay where setup then misses.
+# The repair serves the tightest of the endpoints behind a shared string of them, and the others keep 0.35 to
+# 0.55 ns of scan-mode hold at the fast corner (run 24, link inputs into the capture flops and chain heads; run
+# 23: ten cells between spi_mosi and the SPI shift register). The repair here sees only the functional mode and
+# leaves them, so each path still short of the margin gets the hold cells nearest its endpoint swapped for
+# plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each.
 proc trim_hold_cells {margin} {
   set swapped 0
   set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -slack_max $margin] {get_full_name [get_property $path_end endpoint]}]
   foreach name $endpoints {
     set endpoint [expr {[llength [get_pins -quiet $name]] ? [get_pins $name] : [get_ports $name]}]
-    for {set step 0} {$step < 4} {incr step} {
+    for {set step 0} {$step < 3} {incr step} {
       set path_end [lindex [find_timing_paths -path_delay max -to $endpoint -sort_by_slack] 0]
       if {$path_end eq ""} {
         break
@@ -110,20 +121,21 @@ if {$corner eq "slow"} {
 
 # repair_design rebuffers by its own estimate of the wires, which passes a few of the nets that the extraction
 # fails. Each such net gets a strong buffer beside its driver, which then drives only that buffer. At the slow
-# corner the nets are listed against the Liberty slew limit less 15%, because sign-off takes 1.12 times the
-# extracted capacitance there (run 23: 2.73 ns on a net that passed here).
+# corner the nets are listed against the Liberty slew limit less 5%: run 23 left 2.73 ns on a net that passed
+# here on nominal wires.
 set violations [file join [file dirname $::env(STAGE_DB)] reports [file rootname [file tail $::env(STAGE_DB)]]_violations.rpt]
 if {$corner eq "slow"} {
-  set_max_transition [expr {2.5074 / 1.15}] [current_design]
+  set_max_transition [expr {2.5074 * 0.95}] [current_design]
 }
 report_check_types -max_slew -max_capacitance -violators > $violations
 set drivers {}
 set stream [open $violations]
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] && ![string match u_pad_* $pin_name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    # The report prints bus indices bare, which a pin pattern reads as a character class
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
     if {[llength $net]} {
-      set db_net [$block findNet [get_full_name $net]]
+      set db_net [sta::sta_to_db_net $net]
       if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
         foreach iterm [$db_net getITerms] {
           if {[$iterm isOutputSignal] && ![string match u_pad_* [[$iterm getInst] getName]]} {
@@ -135,6 +147,40 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
+
+# The SRAMs' inputs have a limit of their own, well under the cells', which the SDC limit above does not
+# lower. They are held to the tightest one in their Liberty less 5% (run 25: 0.603 ns at sign-off on two
+# write-data pins against 0.595).
+if {$corner eq "slow"} {
+  set sram_limit {}
+  foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *RM_IHPSG13* [file tail $lib]]} {
+      set stream [open $lib]
+      foreach {-> value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} [read $stream]] {
+        lappend sram_limit $value
+      }
+      close $stream
+    }
+  }
+  if {![llength $sram_limit]} {
+    error "ECO: no max_transition in the SRAM's slow Liberty"
+  }
+  set sram_limit [expr {0.95 * [tcl::mathfunc::min {*}$sram_limit]}]
+  foreach pin [get_pins */u_macro/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $sram_limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      set db_net [sta::sta_to_db_net $net]
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match u_pad_* [[$iterm getInst] getName]]} {
+          dict set drivers [$db_net getName] $iterm
+        }
+      }
+    }
+  }
+}
 set db [ord::get_db]
 set strong 0
 dict for {name driver} $drivers {

@@ -150,6 +150,15 @@ proc last_not_first_stage {piece} {
   return $piece
 }
 
+# In test mode the receivers' flops clock with the link capture flops. The FIFO write side sits behind
+# further gates, up to 1 ns later at the slow corner, and the ungated link flops beside the mux 2 ns earlier,
+# so neither starts or ends a chain.
+proc chain_end {inst} {
+  set name [$inst getName]
+  expr {[regexp {g_link\\?\[[0-3]\\?\]\.u_rx/} $name] && ![string match *u_reg_port* $name]
+    && ![string match *stage1* $name]}
+}
+
 # Scan flops by tree
 set roots {}
 set trees {core_clk {} link_clk {} spi_sclk {}}
@@ -225,9 +234,11 @@ set core_pieces [concat \
   [cut [by_curve [lrange $core_flops 0 [expr {$upper_count - 1}]]] [lrange $core_sizes 0 3]] \
   [cut [by_curve [lrange $core_flops $upper_count end]] [lrange $core_sizes 4 7]]]
 
-# Chain order: falling-edge flops first, then the link_clk flops from the scan input onwards, and the core_clk
-# flops towards the scan output. Chain 0 takes the spi_sclk flops in the middle of its core_clk flops, so in
-# operation every scan path between trees is a bounded core crossing.
+# Chain order: falling-edge flops first, then the link_clk flops from the scan input onwards, the core_clk
+# flops, and one link_clk flop last. Chain 0 takes the spi_sclk flops in the middle of its core_clk flops, so in
+# operation every scan path between trees is a bounded core crossing. The flops at both ends of a chain are
+# port registers in test mode, where the link trees hang behind their muxes, about 3 ns after the core_clk
+# flops at the slow corner, so a receiver flop at each end keeps them with the link capture flops.
 set scan_ins {}
 set scan_outs {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -236,11 +247,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend scan_ins $side
   lappend scan_outs $out
   set start [center [$block findInst u_pad_$side]]
-  set end [center [$block findInst u_pad_$out]]
 
   set link_piece [orient_from [lindex $link_pieces $chain] $start]
   set heads [lmap inst $link_piece {expr {$inst in [members $falling link_clk] ? $inst : [continue]}}]
   set link_piece [lmap inst $link_piece {expr {$inst in $heads ? [continue] : $inst}}]
+  set ends [lsearch -all [lmap inst $link_piece {chain_end $inst}] 1]
+  if {[llength $ends] < 2} {
+    error "Scan: chain $chain has no receiver flops to start and end on"
+  }
+  set tail [lindex $link_piece [lindex $ends end]]
+  set link_piece [lreplace $link_piece [lindex $ends end] [lindex $ends end]]
+  if {![llength $heads]} {
+    set heads [list [lindex $link_piece [lindex $ends 0]]]
+    set link_piece [lreplace $link_piece [lindex $ends 0] [lindex $ends 0]]
+  }
+  set end [center $tail]
   set segments [list [list link_clk [concat $heads [last_not_first_stage $link_piece]]]]
   set core_piece [lreverse [orient_from [lreverse [lindex $core_pieces $chain]] $end]]
   if {$chain == 0} {
@@ -252,6 +273,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set core_piece [lrange $core_piece $half end]
   }
   lappend segments [list core_clk [last_not_first_stage $core_piece]]
+  lappend segments [list link_clk [list $tail]]
   set order($chain) [lmap segment $segments {expr {[llength [lindex $segment 1]] ? $segment : [continue]}}]
 }
 
@@ -328,6 +350,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend report_rows [list $chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $length $first [[lindex $flops end] getName] $listing]
 }
 
+# The other ten output pads are held low in test mode, so that no core_clk register drives a pad there and
+# the tester sees only the scan outputs change
+set tie_low [$db findMaster sg13g2_tielo]
+set held 0
+foreach pad [$block getInsts] {
+  if {![regexp {^u_pad_(out[01]_(data_[4-7]|valid))$} [$pad getName] -> output]} {
+    continue
+  }
+  set functional [[$pad findITerm c2p] getNet]
+  set mux [odb::dbInst_create $block $mux_master test_out_mux_$output]
+  set tie [odb::dbInst_create $block $tie_low test_out_tie_$output]
+  set mux_out [odb::dbNet_create $block test_out_$output]
+  set tie_out [odb::dbNet_create $block test_out_${output}_low]
+  [$pad findITerm c2p] disconnect
+  [$mux findITerm A0] connect $functional
+  [$tie findITerm L_LO] connect $tie_out
+  [$mux findITerm A1] connect $tie_out
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $mux_out
+  [$pad findITerm c2p] connect $mux_out
+  lassign [center $pad] x y
+  set core [$block getCoreArea]
+  set point [list [expr {min(max($x, [$core xMin]), [$core xMax] - [$mux_master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$mux_master getHeight])}]]
+  place_beside $mux $point
+  place_beside $tie $point
+  incr held
+}
+if {$held != 10} {
+  error "Scan: $held output pads held low in test mode, not 10"
+}
+
 # Balance
 set shortest [::tcl::mathfunc::min {*}[lmap row $report_rows {lindex $row 3}]]
 set longest [::tcl::mathfunc::max {*}[lmap row $report_rows {lindex $row 3}]]
@@ -348,7 +402,7 @@ foreach row $report_rows {
   puts $report [format "%-5d %-12s %-12s %6d  %-70s %s" $chain $scan_in $scan_out $length $first $last]
 }
 puts $report "\nLockup latches: $latches (sg13g2_dllrq_1, RESET_B tied high, GATE_N on the launching flop's clock)"
-puts $report "Shift enable: scan_en AND test_mode at every flop's SCE; scan outputs selected by test_mode"
+puts $report "Shift enable: scan_en AND test_mode at every flop's SCE; scan outputs selected by test_mode, the other output pads held low"
 foreach row $report_rows {
   puts $report "\nChain [lindex $row 0], from [lindex $row 1] to [lindex $row 2], scan input first"
   puts $report [join [lindex $row 6] "\n"]

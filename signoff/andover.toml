@@ -48,7 +48,7 @@ sdc = ["constraints/capture.sdc"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan stitched after placement: scan inputs on link0_data[3:0] and link2_data[3:0], outputs muxed onto out0_data[3:0] and out1_data[3:0] under test_mode"
+reason = "scan stitched after placement: scan inputs on link0_data[3:0] and link2_data[3:0], outputs muxed onto out0_data[3:0] and out1_data[3:0] under test_mode, and the other output pads held low under test_mode"
 
 [[allow]]
 what = "latch"

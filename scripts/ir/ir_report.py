@@ -52,7 +52,7 @@ def main():
     parser.add_argument("--summary", help="also write the table here")
     args = parser.parse_args()
 
-    lines = [f"{'workload':<18}{'rail':<6}{'power mW':>10}{'worst mV':>10}{'of supply':>11}{'average mV':>12}"
+    lines = [f"{'workload':<24}{'rail':<6}{'power mW':>10}{'worst mV':>10}{'of supply':>11}{'average mV':>12}"
              f"  worst instance, drop in mV at x,y in um"]
     failures = []
     for path in args.results:
@@ -60,7 +60,7 @@ def main():
             name = f"{result['workload']} x{result['scale']:g}"
             worst = max(result["worst"], result["instance_drop"])
             percent = 100.0 * worst / args.supply
-            lines.append(f"{name:<18}{rail:<6}{1e3 * result['power']:>10.3f}{1e3 * worst:>10.2f}{percent:>10.2f}%"
+            lines.append(f"{name:<24}{rail:<6}{1e3 * result['power']:>10.3f}{1e3 * worst:>10.2f}{percent:>10.2f}%"
                          f"{1e3 * result['average']:>12.2f}  {result['instance']}, "
                          f"{1e3 * result['instance_drop']:.2f} at {result['place']}")
             if percent > args.limit:
