@@ -44,7 +44,7 @@ place: $(BUILD)/3_place.odb
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_6_eco.odb
+eco: $(BUILD)/5_7_eco.odb
 final: $(BUILD)/final/andover_chip.odb
 gds: $(BUILD)/final/andover_chip.gds
 layout: $(BUILD)/final/andover_chip.gds $(BUILD)/final/andover_chip.odb
@@ -76,9 +76,16 @@ INPUTS_5_4_shift = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(B
 INPUTS_5_4_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_4_shift.odb
 INPUTS_5_5_capture = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_4_shift.odb $(BUILD)/5_4_shift.spef
 INPUTS_5_5_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_5_capture.odb
-SETTINGS_5_5_spef = EXTRACT_CAP_FACTOR=1.12
 INPUTS_5_6_eco = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_5_capture.odb $(BUILD)/5_5_capture.spef
-INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb
+INPUTS_5_6_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb
+INPUTS_5_7_eco = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef
+# Sign-off's corners scale the extracted capacitance by 0.88 and 1.12, and each repair reads its corner's wires
+SETTINGS_5_2_spef = EXTRACT_CAP_FACTOR=0.88
+SETTINGS_5_3_spef = EXTRACT_CAP_FACTOR=0.88
+SETTINGS_5_4_spef = EXTRACT_CAP_FACTOR=1.12
+SETTINGS_5_5_spef = EXTRACT_CAP_FACTOR=1.12
+SETTINGS_5_6_spef = EXTRACT_CAP_FACTOR=1.12
+INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb
 INPUTS_6_gds = flow/gds.py flow/fill.py $(BUILD)/final/andover_chip.def
 SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 
@@ -169,41 +176,49 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.digest
 	PREVIOUS_DB=$(BUILD)/5_1_capture.odb STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_2_route_drc.rpt \
 	  $(call OPENROAD_STAGE,5_2_route,detail_route)
 
-# Repair on the extracted wires, one corner and mode a stage, each followed by routing of the touched nets:
-# hold at the fast corner in the functional and both scan modes, then slew, capacitance and setup at the slow
-# corner. Setup comes last because the scan modes' hold delay on the tester inputs shares their functional paths.
+# Repair on the extracted wires, one corner and mode a stage, each followed by routing of the touched nets: hold
+# in func and shift at the fast corner and in capture at the slow one, then slew, capacitance and setup at the
+# slow corner twice, the second time on the wires of the first. Setup comes last because the scan modes' hold delay
+# on the tester inputs shares their functional paths.
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_spef.digest
-	PREVIOUS_DB=$(BUILD)/5_2_route.odb STAGE_SPEF=$@ $(call OPENROAD_STAGE,5_2_spef,extract)
+	PREVIOUS_DB=$(BUILD)/5_2_route.odb STAGE_SPEF=$@ $(SETTINGS_5_2_spef) $(call OPENROAD_STAGE,5_2_spef,extract)
 
 $(BUILD)/5_3_hold.odb: $(BUILD)/5_3_hold.digest
 	PREVIOUS_DB=$(BUILD)/5_2_route.odb ROUTE_SPEF=$(BUILD)/5_2_route.spef SDC_FILE=constraints/func.sdc ECO_CORNER=fast \
-	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_3_hold_drc.rpt $(call OPENROAD_STAGE,5_3_hold,eco)
+	  ECO_REPAIR=hold STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_3_hold_drc.rpt $(call OPENROAD_STAGE,5_3_hold,eco)
 
 $(BUILD)/5_3_hold.spef: $(BUILD)/5_3_spef.digest
-	PREVIOUS_DB=$(BUILD)/5_3_hold.odb STAGE_SPEF=$@ $(call OPENROAD_STAGE,5_3_spef,extract)
+	PREVIOUS_DB=$(BUILD)/5_3_hold.odb STAGE_SPEF=$@ $(SETTINGS_5_3_spef) $(call OPENROAD_STAGE,5_3_spef,extract)
 
 $(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift.digest
 	PREVIOUS_DB=$(BUILD)/5_3_hold.odb ROUTE_SPEF=$(BUILD)/5_3_hold.spef SDC_FILE=constraints/shift.sdc ECO_CORNER=fast \
-	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_4_shift_drc.rpt $(call OPENROAD_STAGE,5_4_shift,eco)
+	  ECO_REPAIR=hold STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_4_shift_drc.rpt $(call OPENROAD_STAGE,5_4_shift,eco)
 
 $(BUILD)/5_4_shift.spef: $(BUILD)/5_4_spef.digest
-	PREVIOUS_DB=$(BUILD)/5_4_shift.odb STAGE_SPEF=$@ $(call OPENROAD_STAGE,5_4_spef,extract)
+	PREVIOUS_DB=$(BUILD)/5_4_shift.odb STAGE_SPEF=$@ $(SETTINGS_5_4_spef) $(call OPENROAD_STAGE,5_4_spef,extract)
 
 $(BUILD)/5_5_capture.odb: $(BUILD)/5_5_capture.digest
-	PREVIOUS_DB=$(BUILD)/5_4_shift.odb ROUTE_SPEF=$(BUILD)/5_4_shift.spef SDC_FILE=constraints/capture.sdc ECO_CORNER=fast \
-	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_5_capture_drc.rpt $(call OPENROAD_STAGE,5_5_capture,eco)
+	PREVIOUS_DB=$(BUILD)/5_4_shift.odb ROUTE_SPEF=$(BUILD)/5_4_shift.spef SDC_FILE=constraints/capture.sdc ECO_CORNER=slow \
+	  ECO_REPAIR=hold STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_5_capture_drc.rpt $(call OPENROAD_STAGE,5_5_capture,eco)
 
 $(BUILD)/5_5_capture.spef: $(BUILD)/5_5_spef.digest
 	PREVIOUS_DB=$(BUILD)/5_5_capture.odb STAGE_SPEF=$@ $(SETTINGS_5_5_spef) $(call OPENROAD_STAGE,5_5_spef,extract)
 
 $(BUILD)/5_6_eco.odb: $(BUILD)/5_6_eco.digest
 	PREVIOUS_DB=$(BUILD)/5_5_capture.odb ROUTE_SPEF=$(BUILD)/5_5_capture.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
-	  STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_6_eco_drc.rpt $(call OPENROAD_STAGE,5_6_eco,eco)
+	  ECO_REPAIR=setup STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_6_eco_drc.rpt $(call OPENROAD_STAGE,5_6_eco,eco)
+
+$(BUILD)/5_6_eco.spef: $(BUILD)/5_6_spef.digest
+	PREVIOUS_DB=$(BUILD)/5_6_eco.odb STAGE_SPEF=$@ $(SETTINGS_5_6_spef) $(call OPENROAD_STAGE,5_6_spef,extract)
+
+$(BUILD)/5_7_eco.odb: $(BUILD)/5_7_eco.digest
+	PREVIOUS_DB=$(BUILD)/5_6_eco.odb ROUTE_SPEF=$(BUILD)/5_6_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
+	  ECO_REPAIR=setup STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_7_eco_drc.rpt $(call OPENROAD_STAGE,5_7_eco,eco)
 
 # Final database, DEF and netlist
 $(BUILD)/final/andover_chip.odb: $(BUILD)/6_final.digest
 	mkdir -p $(@D)
-	PREVIOUS_DB=$(BUILD)/5_6_eco.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	PREVIOUS_DB=$(BUILD)/5_7_eco.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
 	  STAGE_DEF=$(BUILD)/final/andover_chip.def STAGE_REPORT=$(BUILD)/reports/6_final_timing.rpt \
 	  STAGE_IMAGE=$(BUILD)/final/andover_chip.png $(call OPENROAD_STAGE,6_final,final)
 

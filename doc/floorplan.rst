@@ -326,19 +326,21 @@ follow global routing, each with only one corner's views: slew, capacitance, set
 (margin 0.05 ns) at the slow corner, then hold at the fast one. Every ``repair_design`` also buffers any wire longer
 than 1,000 um, which at the estimate's 0.17 fF/um and eight pins comes to about 215 fF against the Liberty limit
 of 300 fF. After detailed routing the database is extracted in a session of its own, since extraction rewrites the
-router's patches. Four repairs follow, each on the extracted wires of the one before and each in a session of its
-own: hold at the fast corner in ``func``, ``shift`` and ``capture``, then slew, capacitance and setup at the slow
-corner with 15% margins and a setup margin of 0.15 ns, on wires whose capacitance is scaled by sign-off's 1.12.
-Only the nets of the cells that they add, move or resize lose their wires and are routed again. A repair that
-stops on a net whose global-route guides no longer reach all its pins runs again on estimated wires (run 20).
+router's patches. Five repairs follow, each on the extracted wires of the one before and each in a session of its
+own: hold in ``func`` and ``shift`` at the fast corner and in ``capture`` at the slow one, then slew, capacitance
+and setup at the slow corner with 15% margins and a setup margin of 0.15 ns, twice, the second time on the routed
+wires of the first (run 27 lost 0.3 ns on one scheduler path in that step). Each reads wires whose capacitance is
+scaled as sign-off scales its corners, by 0.88 at the fast corner and 1.12 at the slow one. Only the nets of the
+cells that they add, move or resize lose their wires and are routed again. A repair that stops on a net whose
+global-route guides no longer reach all its pins runs again on estimated wires (run 20).
 
 Setup comes last because the scan modes' hold delay on the tester inputs lies on their functional paths too. A
 string of hold cells serves the tightest of the endpoints behind it, and the others keep 0.35 to 0.55 ns of
-scan-mode hold at the fast corner, so a functional path that still misses the setup margin gets the hold cells
-nearest its endpoint swapped for plain buffers, one at a time and at most three. The setup repair itself leaves
-the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint behind them (run 26). Nets
-still over the slew limit less 5%, and SRAM inputs over their own tighter limit less 5%, get a strong buffer
-beside the driver.
+scan-mode hold at the fast corner, so a functional path with less than 0.05 ns of setup slack gets the hold cells
+nearest its endpoint, past the path's last branch, swapped for plain buffers, one at a time and at most three. The
+setup repair itself leaves the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint
+behind them (run 26). Nets still over the slew limit less 5%, and SRAM inputs over their own tighter limit less
+5%, get a strong buffer beside the driver.
 
 The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond
 pad's Metal5, so that no signal net reaches above the signal layers.

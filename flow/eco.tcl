@@ -1,5 +1,4 @@
-# Repair on the routed wires at one corner: slew, capacitance and setup at the slow corner, hold at the fast one,
-# in the mode of the stage's SDC
+# Repair on the routed wires at one corner, in the mode of the stage's SDC: hold, or slew, capacitance and setup
 
 # Detailed routing runs some long nets well past their global-route estimate: weak gates then drive 150 to
 # 270 fF and miss setup by up to 0.85 ns, a few nets pass the slew and capacitance limits, and a scan path
@@ -11,6 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 set corner $::env(ECO_CORNER)
+set kind $::env(ECO_REPAIR)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 
 read_spef $::env(ROUTE_SPEF)
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
@@ -31,8 +32,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The wires of the slow corner's stage carry sign-off's 1.12 times the extracted capacitance; the margins
-# cover the rest of the step to sign-off
+# The wires carry sign-off's corner scaling of the extracted capacitance, 1.12 at the slow corner and 0.88 at the
+# fast one; the margins cover the rest of the step to sign-off
 set functional [expr {[file tail $::env(SDC_FILE)] eq "func.sdc"}]
 if {$functional} {
   set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
@@ -52,9 +53,9 @@ proc repair {args} {
   }
 }
 
-# Run 23's scan-mode hold read 0.009 ns worse at the typical corner than at the fast one, so the scan modes
-# keep a wider margin
-if {$corner eq "fast"} {
+# The scan modes keep a wider margin: run 23's scan-mode hold read 0.009 ns worse at the typical corner than at
+# the fast one, and run 27's 0.06 ns worse at the slow one
+if {$kind eq "hold"} {
   repair repair_timing -hold -hold_margin [expr {$functional ? 0.05 : 0.1}]
 } else {
   # The hold cells stay as they are for the setup repair: sized up, they serve the worst endpoint behind a
@@ -75,8 +76,10 @@ if {$corner eq "fast"} {
 # The repair serves the tightest of the endpoints behind a shared string of them, and the others keep 0.35 to
 # 0.55 ns of scan-mode hold at the fast corner (run 24, link inputs into the capture flops and chain heads; run
 # 23: ten cells between spi_mosi and the SPI shift register). The repair here sees only the functional mode and
-# leaves them, so each path still short of the margin gets the hold cells nearest its endpoint swapped for
-# plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each.
+# leaves them, so each path with less than 0.05 ns of setup slack gets the hold cells nearest its endpoint
+# swapped for plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each. Only
+# cells past the path's last branch qualify: run 28 swapped one that a chain head's scan input shared with a
+# capture flop's data, and the capture flop missed scan-mode hold by 0.077 ns.
 proc trim_hold_cells {margin} {
   set swapped 0
   set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -95,12 +98,18 @@ proc trim_hold_cells {margin} {
       set delay_cells {}
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          set cell [get_cells -of_objects $pin]
-          if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
-              && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
-            lappend delay_cells $cell
-          }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] > 1} {
+          set delay_cells {}
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
+            && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+          lappend delay_cells $cell
         }
       }
       if {![llength $delay_cells]} {
@@ -114,8 +123,8 @@ proc trim_hold_cells {margin} {
   }
   puts "Trim: $swapped delay cells swapped for buffers"
 }
-if {$corner eq "slow"} {
-  trim_hold_cells 0.15
+if {$kind eq "setup"} {
+  trim_hold_cells 0.05
   report_worst_slack -max
 }
 
@@ -124,7 +133,7 @@ if {$corner eq "slow"} {
 # corner the nets are listed against the Liberty slew limit less 5%: run 23 left 2.73 ns on a net that passed
 # here on nominal wires.
 set violations [file join [file dirname $::env(STAGE_DB)] reports [file rootname [file tail $::env(STAGE_DB)]]_violations.rpt]
-if {$corner eq "slow"} {
+if {$kind eq "setup"} {
   set_max_transition [expr {2.5074 * 0.95}] [current_design]
 }
 report_check_types -max_slew -max_capacitance -violators > $violations
@@ -151,7 +160,7 @@ close $stream
 # The SRAMs' inputs have a limit of their own, well under the cells', which the SDC limit above does not
 # lower. They are held to the tightest one in their Liberty less 5% (run 25: 0.603 ns at sign-off on two
 # write-data pins against 0.595).
-if {$corner eq "slow"} {
+if {$kind eq "setup"} {
   set sram_limit {}
   foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
     if {[string match *RM_IHPSG13* [file tail $lib]]} {
@@ -182,12 +191,13 @@ if {$corner eq "slow"} {
   }
 }
 set db [ord::get_db]
+set stage [file rootname [file tail $::env(STAGE_DB)]]
 set strong 0
 dict for {name driver} $drivers {
   set net [$driver getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${corner}_eco_driver_$strong]
-  set output [odb::dbNet_create $block ${corner}_eco_driver_${strong}_out]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_${stage}_driver_$strong]
+  set output [odb::dbNet_create $block eco_${stage}_driver_${strong}_out]
   foreach load $loads {
     $load disconnect
     $load connect $output
@@ -238,5 +248,6 @@ write_db $::env(STAGE_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators

@@ -23,3 +23,8 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 21_release_e12cd2c,2026-12-20,e12cd2c,sign-off,-0.391,-0.424,,0,10,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
 22_release_aa95802,2026-12-20,aa95802,sign-off (stopped in DRC),-0.038,-0.038,-0.085,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
 23_release_2631e02,2026-12-20,2631e02,sign-off,-0.038,-0.038,-0.085,0,0,3040679,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
+24_routed_scan_hold,2026-12-20,5ef92bf,sign-off timing,-0.277,-0.520,0.095,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.16/0.00
+25_setup_last,2026-12-20,5ef92bf+,sign-off timing,0.151,0.000,0.007,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.16/0.00
+26_test_mode_port_registers,2026-12-20,5ef92bf+,sign-off timing,-0.289,-1.048,-0.423,0,,,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
+27_layout_4dba53e,2026-12-20,4dba53e,sign-off,-0.146,-0.146,-0.077,0,0,3044149,-0.05/-0.59,-1.50/-26.75,,,0.16/0.00
+28_repair_corners,2026-12-20,4dba53e+,sign-off timing,0.090,0.000,-0.077,0,,3044029,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
