@@ -27,14 +27,6 @@ set_input_delay -clock link_clk -min 1.0 $link_inputs
 set_input_delay -clock link_clk -clock_fall -max 4.0 -add_delay $link_inputs
 set_input_delay -clock link_clk -clock_fall -min 1.0 -add_delay $link_inputs
 
-# The scan inputs reach the chains' first flops at their scan data pins, which a low scan_en never selects. Those
-# paths are timed in shift and capture only. Sign-off's equivalence check proves it, holding the final netlist to
-# the RTL with scan_en and test_mode low. The synthesized netlist has no scan flops until the floorplan swaps them in.
-set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_data_pins]} {
-  set_false_path -from [get_ports {link0_data* link2_data*}] -to $scan_data_pins
-}
-
 # Outputs against their forwarded clocks
 foreach output {out0 out1} {
   set data_ports [get_ports [list ${output}_data* ${output}_valid]]

@@ -336,10 +336,11 @@ global-route guides no longer reach all its pins runs again on estimated wires (
 
 Setup comes last because the scan modes' hold delay on the tester inputs lies on their functional paths too. A
 string of hold cells serves the tightest of the endpoints behind it, and the others keep 0.35 to 0.55 ns of
-scan-mode hold at the fast corner, so a functional path with less than 0.05 ns of setup slack gets the hold cells
-nearest its endpoint, past the path's last branch, swapped for plain buffers, one at a time and at most three. The
-setup repair itself leaves the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint
-behind them (run 26). Nets still over the slew limit less 5%, and SRAM inputs over their own tighter limit less
+scan-mode hold at the fast corner, so a functional path still short of the setup margin gets the hold cells
+nearest its endpoint swapped for plain buffers, one at a time and at most three. The setup repair itself leaves
+the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint behind them (run 26). A swap
+can still take delay from a capture flop whose data shares the string up to a branch, which is where run 30's one
+scan-mode hold miss comes from (run 28). Nets still over the slew limit less 5%, and SRAM inputs over their own tighter limit less
 5%, get a strong buffer beside the driver.
 
 The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond

@@ -76,10 +76,8 @@ if {$kind eq "hold"} {
 # The repair serves the tightest of the endpoints behind a shared string of them, and the others keep 0.35 to
 # 0.55 ns of scan-mode hold at the fast corner (run 24, link inputs into the capture flops and chain heads; run
 # 23: ten cells between spi_mosi and the SPI shift register). The repair here sees only the functional mode and
-# leaves them, so each path with less than 0.05 ns of setup slack gets the hold cells nearest its endpoint
-# swapped for plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each. Only
-# cells past the path's last branch qualify: run 28 swapped one that a chain head's scan input shared with a
-# capture flop's data, and the capture flop missed scan-mode hold by 0.077 ns.
+# leaves them, so each path still short of the margin gets the hold cells nearest its endpoint swapped for
+# plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each.
 proc trim_hold_cells {margin} {
   set swapped 0
   set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -98,18 +96,12 @@ proc trim_hold_cells {margin} {
       set delay_cells {}
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-        if {[llength $loads] > 1} {
-          set delay_cells {}
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
-            && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
-          lappend delay_cells $cell
+        if {[get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
+              && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
+            lappend delay_cells $cell
+          }
         }
       }
       if {![llength $delay_cells]} {
@@ -124,7 +116,7 @@ proc trim_hold_cells {margin} {
   puts "Trim: $swapped delay cells swapped for buffers"
 }
 if {$kind eq "setup"} {
-  trim_hold_cells 0.05
+  trim_hold_cells 0.15
   report_worst_slack -max
 }
 

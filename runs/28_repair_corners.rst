@@ -18,8 +18,8 @@ The second setup stage found the 0.13 ns that the first one's routing lost and m
 mode. Slew passes. The one hold miss is the same as run 27's, and the path shows why: the first setup stage's trim
 swapped ``hold18139``, a delay cell after which ``link2_data[3]`` branches to the capture flop's data and to chain
 7's head, to meet functional setup into the chain head's scan input (0.135 ns at the time, short of the 0.15 ns
-margin). The capture flop lost that delay. The trim now takes only cells past the path's last branch, and acts
-below 0.05 ns of slack, since the repairs on scaled wires land within a few picoseconds of sign-off.
+margin). The capture flop lost that delay. Run 29 tried the two remedies that this suggests, and both were
+withdrawn.
 
 ``utilization`` read 53.01% again.
 
