@@ -495,7 +495,7 @@ must stay under 20% of full load, and idle is aimed at 10%. At idle only the rec
 descrambler run, together with the ungated tree trunks. No SRAM is enabled, and the core clock stops at the root
 gates.
 
-The table gives the three workloads on the final netlist of the release run with its parasitics at the typical
+The table gives the three workloads on the final netlist of run 30 with its parasitics at the typical
 corner, each in its window of the bench run, and the static IR drop of each core rail from the ten supply pads. The
 SRAM and pad figures rest on their Liberty views alone and are estimates. The pads' power is drawn from IOVDD and
 mostly charges the 10 pF board loads, so it is not on the core rails.
@@ -510,35 +510,35 @@ mostly charges the 10 pF board loads, so it is not on the core rails.
      - Pads (mW, estimate)
      - IR drop, VDD and VSS
    * - Full load
-     - 25.12
+     - 25.20
      - 100.0%
      - 0.783
      - 92.9
-     - 0.38%, 0.34%
+     - 0.70%, 0.32%
    * - Partial load
-     - 15.75
+     - 15.80
      - 62.7%
      - 0.393
      - 46.2
-     - 0.29%, 0.27%
+     - 0.59%, 0.25%
    * - Idle
      - 5.79
      - 23.0%
      - 0.005
      - 0.1
-     - 0.22%, 0.22%
+     - 0.50%, 0.19%
    * - Full load x1.25 (limit 2%)
      -
      -
      -
      -
-     - 0.48%, 0.43%
+     - 0.88%, 0.40%
    * - Memory BIST, link 0's pair
      -
      -
      -
      -
-     - 0.40%, 0.43%
+     - 0.60%, 0.50%
 
 The idle and partial-load limits are not met. The clock trees draw more than half of the standard-cell power in
 every workload, and the part that runs at idle (the ungated ``core_clk`` net over the east region and the link
