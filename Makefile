@@ -44,7 +44,7 @@ place: $(BUILD)/3_place.odb
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_7_eco.odb
+eco: $(BUILD)/5_8_ends.odb
 final: $(BUILD)/final/andover_chip.odb
 gds: $(BUILD)/final/andover_chip.gds
 layout: $(BUILD)/final/andover_chip.gds $(BUILD)/final/andover_chip.odb
@@ -60,32 +60,39 @@ INPUTS_2_4_pdn = flow/pdn.tcl $(STAGE_INPUTS) $(BUILD)/2_3_pads.odb
 INPUTS_3_place = flow/place.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/2_4_pdn.odb
 SETTINGS_3_place = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 INPUTS_3_scan = flow/scan.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_place.odb
-INPUTS_4_cts = flow/cts.tcl flow/timing.tcl scripts/clock_tree_report.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_scan.odb
+INPUTS_4_cts = flow/cts.tcl flow/edit.tcl flow/timing.tcl scripts/clock_tree_report.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_scan.odb
 INPUTS_4_2_shift = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_cts.odb
 INPUTS_4_3_capture = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_2_shift.odb
 INPUTS_5_1_grt = flow/global_route.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_3_capture.odb
-INPUTS_5_1_slow = flow/corner_repair.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_grt.odb
-INPUTS_5_1_fast = flow/corner_repair.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_slow.odb
-INPUTS_5_1_shift = flow/corner_repair.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_fast.odb
-INPUTS_5_1_capture = flow/corner_repair.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_shift.odb
+INPUTS_5_1_slow = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_grt.odb
+INPUTS_5_1_fast = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_slow.odb
+INPUTS_5_1_shift = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_fast.odb
+INPUTS_5_1_capture = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_shift.odb
 INPUTS_5_2_route = flow/detail_route.tcl $(STAGE_INPUTS) $(BUILD)/5_1_capture.odb
 INPUTS_5_2_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_2_route.odb
-INPUTS_5_3_hold = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
+INPUTS_5_3_hold = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 INPUTS_5_3_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_3_hold.odb
-INPUTS_5_4_shift = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_3_hold.odb $(BUILD)/5_3_hold.spef
+INPUTS_5_4_shift = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_3_hold.odb $(BUILD)/5_3_hold.spef
 INPUTS_5_4_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_4_shift.odb
-INPUTS_5_5_capture = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_4_shift.odb $(BUILD)/5_4_shift.spef
+INPUTS_5_5_capture = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_4_shift.odb $(BUILD)/5_4_shift.spef
 INPUTS_5_5_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_5_capture.odb
-INPUTS_5_6_eco = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_5_capture.odb $(BUILD)/5_5_capture.spef
+INPUTS_5_6_eco = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_5_capture.odb $(BUILD)/5_5_capture.spef
 INPUTS_5_6_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb
-INPUTS_5_7_eco = flow/eco.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef
+INPUTS_5_7_eco = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef
+INPUTS_5_7_spef = flow/extract.tcl $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb
+INPUTS_5_8_lists = flow/hold_list.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) \
+  $(BUILD)/5_7_eco.odb
+SETTINGS_5_8_lists = $(ENDS_LISTS)
+INPUTS_5_8_ends = flow/eco.tcl flow/edit.tcl flow/hold_ends.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb \
+  $(BUILD)/5_7_eco.spef $(BUILD)/5_8_lists.txt
 # Sign-off's corners scale the extracted capacitance by 0.88 and 1.12, and each repair reads its corner's wires
 SETTINGS_5_2_spef = EXTRACT_CAP_FACTOR=0.88
 SETTINGS_5_3_spef = EXTRACT_CAP_FACTOR=0.88
 SETTINGS_5_4_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_5_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_6_spef = EXTRACT_CAP_FACTOR=1.12
-INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb
+SETTINGS_5_7_spef = EXTRACT_CAP_FACTOR=1.12
+INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_8_ends.odb
 INPUTS_6_gds = flow/gds.py flow/fill.py $(BUILD)/final/andover_chip.def
 SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 
@@ -178,8 +185,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.digest
 
 # Repair on the extracted wires, one corner and mode a stage, each followed by routing of the touched nets: hold
 # in func and shift at the fast corner and in capture at the slow one, then slew, capacitance and setup at the
-# slow corner twice, the second time on the wires of the first. Setup comes last because the scan modes' hold delay
-# on the tester inputs shares their functional paths.
+# slow corner twice, the second time on the wires of the first. Setup comes after hold because the scan modes' hold
+# delay on the tester inputs shares their functional paths; a last stage mends hold at single endpoints.
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_spef.digest
 	PREVIOUS_DB=$(BUILD)/5_2_route.odb STAGE_SPEF=$@ $(SETTINGS_5_2_spef) $(call OPENROAD_STAGE,5_2_spef,extract)
 
@@ -215,10 +222,37 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/5_7_eco.digest
 	PREVIOUS_DB=$(BUILD)/5_6_eco.odb ROUTE_SPEF=$(BUILD)/5_6_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
 	  ECO_REPAIR=setup STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_7_eco_drc.rpt $(call OPENROAD_STAGE,5_7_eco,eco)
 
+# Hold at each endpoint that the setup stages left short, in every mode at the corners of the repairs: the
+# endpoints near their hold and setup limits are listed a mode and corner a session, four sessions at a time on
+# the stage's threads, and a delay cell goes in front of each pin short of hold where setup allows it
+ENDS_LISTS := func:fast:hold:0.1 bist:fast:hold:0.1 shift:fast:hold:0.1 shift:slow:hold:0.1 capture:fast:hold:0.1 \
+  capture:slow:hold:0.1 func:slow:setup:5 bist:slow:setup:5
+$(BUILD)/5_7_eco.spef: $(BUILD)/5_7_spef.digest
+	PREVIOUS_DB=$(BUILD)/5_7_eco.odb STAGE_SPEF=$@ $(SETTINGS_5_7_spef) $(call OPENROAD_STAGE,5_7_spef,extract)
+
+$(BUILD)/5_8_lists.txt: $(BUILD)/5_8_lists.digest
+	rm -rf $(BUILD)/lists
+	mkdir -p $(BUILD)/lists
+	printf '%s\n' $(ENDS_LISTS) | tr ':' ' ' | TMPDIR=/tmp xargs -P 4 -L 1 sh -c \
+	  'PREVIOUS_DB=$(BUILD)/5_7_eco.odb SDC_FILE=constraints/$$0.sdc LIST_CORNER=$$1 LIST_CHECK=$$2 LIST_SLACK=$$3 \
+	  LIST_FILE=$(BUILD)/lists/$$0_$$1_$$2.txt openroad -no_init -threads $(shell expr $(FLOW_THREADS) / 4) -exit \
+	  flow/hold_list.tcl > $(BUILD)/logs/5_8_list_$$0_$$1_$$2.log 2>&1 || { tail -30 $(BUILD)/logs/5_8_list_$$0_$$1_$$2.log; exit 255; }'
+	for spec in $(ENDS_LISTS); do \
+	  set -- $$(echo $$spec | tr ':' ' '); \
+	  sed "s/^/$$1 $$2 $$3 /" $(BUILD)/lists/$$1_$$2_$$3.txt || exit 1; echo; \
+	done | awk NF > $@.new
+	mv $@.new $@
+	grep -h "^List:" $(BUILD)/logs/5_8_list_*.log
+
+$(BUILD)/5_8_ends.odb: $(BUILD)/5_8_ends.digest
+	PREVIOUS_DB=$(BUILD)/5_7_eco.odb ROUTE_SPEF=$(BUILD)/5_7_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
+	  ECO_REPAIR=ends ENDS_LIST=$(BUILD)/5_8_lists.txt STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_8_ends_drc.rpt \
+	  $(call OPENROAD_STAGE,5_8_ends,eco)
+
 # Final database, DEF and netlist
 $(BUILD)/final/andover_chip.odb: $(BUILD)/6_final.digest
 	mkdir -p $(@D)
-	PREVIOUS_DB=$(BUILD)/5_7_eco.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
+	PREVIOUS_DB=$(BUILD)/5_8_ends.odb SDC_FILE=constraints/func.sdc STAGE_DB=$@ \
 	  STAGE_DEF=$(BUILD)/final/andover_chip.def STAGE_REPORT=$(BUILD)/reports/6_final_timing.rpt \
 	  STAGE_IMAGE=$(BUILD)/final/andover_chip.png $(call OPENROAD_STAGE,6_final,final)
 

@@ -4,18 +4,8 @@
 # long BIST and register-bank nets, and hold repair left scan paths short at both corners. Each corner and
 # mode gets a session of its own here, with only its corner's views loaded.
 source flow/settings.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
 set corner $::env(REPAIR_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(PREVIOUS_DB)
-source flow/timing.tcl
-set_propagated_clock [all_clocks]
+source flow/corner_views.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 if {![grt::have_routes]} {

@@ -77,19 +77,7 @@ check_placement
 
 # A root gate's own cell is weak, and its branch lies far from the root: a strong buffer beside each gate drives
 # the run to the branch
-proc buffer_loads {net loads master name point} {
-  global block db
-  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-}
+source flow/edit.tcl
 set root_nets [lmap root [dict values $roots] {lindex $root 1}]
 set drivers 0
 foreach inst [$block getInsts] {

@@ -4,19 +4,9 @@
 # 270 fF and miss setup by up to 0.85 ns, a few nets pass the slew and capacitance limits, and a scan path
 # lost 0.19 ns of hold. The cells are mended on extracted wires, and only the nets they touch are routed again.
 source flow/settings.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
 set corner $::env(ECO_CORNER)
 set kind $::env(ECO_REPAIR)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(PREVIOUS_DB)
-source flow/timing.tcl
-set_propagated_clock [all_clocks]
+source flow/corner_views.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -25,6 +15,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+
+source flow/edit.tcl
 
 # Every cell's place and master, to find what the repair touched
 set before {}
@@ -53,23 +45,30 @@ proc repair {args} {
   }
 }
 
-# The scan modes keep a wider margin: run 23's scan-mode hold read 0.009 ns worse at the typical corner than at
-# the fast one, and run 27's 0.06 ns worse at the slow one
+# The hold repair names its delay cells hold<N>. The scan modes keep a wider margin: run 23's scan-mode hold
+# read 0.009 ns worse at the typical corner than at the fast one, and run 27's 0.06 ns worse at the slow one.
+set hold_cell_name {(^|/)hold[0-9]+$}
 if {$kind eq "hold"} {
   repair repair_timing -hold -hold_margin [expr {$functional ? 0.05 : 0.1}]
-} else {
+} elseif {$kind eq "setup"} {
   # The hold cells stay as they are for the setup repair: sized up, they serve the worst endpoint behind a
   # shared string and give away scan-mode hold at every other one (run 26: -0.29 ns from spi_mosi to the SPI
   # request address). The trim below takes them one at a time nearest the endpoint instead.
-  set hold_cells [lmap inst [$block getInsts] {expr {[regexp {(^|/)hold[0-9]+$} [$inst getName]] ? $inst : [continue]}}]
+  set hold_cells [lmap inst [$block getInsts] {expr {[regexp $::hold_cell_name [$inst getName]] ? $inst : [continue]}}]
   foreach inst $hold_cells {
     $inst setDoNotTouch 1
   }
   repair repair_design -slew_margin 15 -cap_margin 15
-  repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  # Buffer removal is left out: its slack estimate crashed the second stage of run 31 (signal 11 in
+  # stitchTrees, after RSZ-0075 on a hold cell's net), a fault of this OpenROAD build
+  repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   foreach inst $hold_cells {
     $inst setDoNotTouch 0
   }
+} elseif {$kind eq "ends"} {
+  source flow/hold_ends.tcl
+} else {
+  error "ECO: unknown repair $kind"
 }
 
 # Hold cells that the scan modes' repair put on a tester input's functional path stay where setup then misses.
@@ -98,7 +97,7 @@ proc trim_hold_cells {margin} {
         set pin [get_property $point pin]
         if {[get_property $pin direction] eq "output"} {
           set cell [get_cells -of_objects $pin]
-          if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
+          if {[regexp $::hold_cell_name [get_full_name $cell]]
               && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
             lappend delay_cells $cell
           }
@@ -129,22 +128,28 @@ if {$kind eq "setup"} {
   set_max_transition [expr {2.5074 * 0.95}] [current_design]
 }
 report_check_types -max_slew -max_capacitance -violators > $violations
+# The driver of a listed pin's signal net, unless a pad drives it, joins the list
 set drivers {}
+proc add_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+    return
+  }
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match u_pad_* [[$iterm getInst] getName]]} {
+      dict set ::drivers [$db_net getName] $iterm
+    }
+  }
+}
 set stream [open $violations]
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] && ![string match u_pad_* $pin_name]} {
     # The report prints bus indices bare, which a pin pattern reads as a character class
-    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]]
-    if {[llength $net]} {
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
-        foreach iterm [$db_net getITerms] {
-          if {[$iterm isOutputSignal] && ![string match u_pad_* [[$iterm getInst] getName]]} {
-            dict set drivers [$db_net getName] $iterm
-          }
-        }
-      }
-    }
+    add_driver [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
   }
 }
 close $stream
@@ -171,33 +176,15 @@ if {$kind eq "setup"} {
     if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $sram_limit} {
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      set db_net [sta::sta_to_db_net $net]
-      foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal] && ![string match u_pad_* [[$iterm getInst] getName]]} {
-          dict set drivers [$db_net getName] $iterm
-        }
-      }
-    }
+    add_driver $pin
   }
 }
-set db [ord::get_db]
 set stage [file rootname [file tail $::env(STAGE_DB)]]
 set strong 0
 dict for {name driver} $drivers {
   set net [$driver getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_${stage}_driver_$strong]
-  set output [odb::dbNet_create $block eco_${stage}_driver_${strong}_out]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
+  buffer_loads $net $loads sg13g2_buf_8 eco_${stage}_driver_$strong [[$driver getInst] getLocation]
   incr strong
 }
 puts "ECO: $strong nets over the slew or capacitance limit driven through a buffer"

@@ -33,7 +33,6 @@ detailed_placement -max_displacement {600 600}
 check_placement
 estimate_parasitics -placement
 check_constraints Placement
-write_db $::env(STAGE_DB)
 
 # Setup slack at the slow corner for every endpoint, grouped by capturing clock, inside the chip and at
 # the ports. Clocks are still ideal, so the forwarded output clocks lack their pad delay here and the
@@ -93,6 +92,64 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_worst_slack -max
 report_tns
 report_design_area
+
+# The netlist clean-up gives every tied pin a tie cell of its own: 3,900 of them, 28,000 um2 in run 30, most
+# on the reset pins of flops without a reset and on the SRAMs' mask and delay pins. Loads that the placement
+# puts in one 30 um square share a tie, up to the Liberty fanout limit of 8. Pad pins keep their own. The
+# edits go past the timing graph, on which repair_design then stopped (signal 11), so they come after the last
+# timing command of the stage, and the later stages read the netlist afresh.
+proc share_ties {bin fanout} {
+  set block [ord::get_db_block]
+  set bin [expr {round($bin * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  foreach master {sg13g2_tiehi sg13g2_tielo} {
+    set squares {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {$load eq $output || [string match PAD* [[[$load getInst] getMaster] getType]]} {
+          continue
+        }
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+          lassign [[$load getInst] getLocation] x y
+        }
+        dict lappend squares [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $inst $load]
+      }
+    }
+    dict for {square members} $squares {
+      for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+        set group [lrange $members $first [expr {$first + $fanout - 1}]]
+        set keep [lindex $group 0 0]
+        set keep_net [[lindex [lmap iterm [$keep getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+        foreach member [lrange $group 1 end] {
+          lassign $member inst load
+          if {$inst eq $keep} {
+            continue
+          }
+          set net [$load getNet]
+          $load disconnect
+          $load connect $keep_net
+          if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}
+puts "Ties: [share_ties 30 8] tie cells removed, their loads moved to a neighbour's tie"
+write_db $::env(STAGE_DB)
 
 # Picture of the placed chip, without the supply straps that would hide the cells
 save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(STAGE_IMAGE)

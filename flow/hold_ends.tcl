@@ -1,0 +1,93 @@
+# Endpoint repair after the setup stages, sourced by the ECO stage at the slow corner in the functional mode:
+# a delay cell in front of each endpoint pin that still misses hold in some mode and corner, where functional
+# and BIST setup at that pin can afford it
+
+# The setup stages' trim swaps hold cells for buffers where a string of them is shared: in run 30 one swap met
+# functional setup into chain 7's head and gave away the scan-mode hold of link2_data[3]'s capture flop
+# (-0.077 ns at the slow corner). A cell on the endpoint's own pin delays that endpoint alone. ENDS_LIST holds
+# the lists of flow/hold_list.tcl, one line a pin: mode, corner, check, pin and slack.
+set hold_margin {func 0.05 bist 0.05 shift 0.1 capture 0.1}
+# Least delay of sg13g2_dlygate4sd3_1 in each corner's Liberty tables (0.538 and 0.240 ns), less 8%
+set cell_delay {slow 0.5 fast 0.22}
+set setup_margin 0.15
+set most_cells 4
+
+set cells_needed {}
+set setup_slack {}
+set stream [open $::env(ENDS_LIST)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    error "Ends: cannot read '$line' in $::env(ENDS_LIST)"
+  }
+  lassign $line mode list_corner check pin slack
+  if {$check eq "hold"} {
+    set short [expr {[dict get $hold_margin $mode] - $slack}]
+    if {$short > 0} {
+      set cells [expr {int(ceil($short / [dict get $cell_delay $list_corner]))}]
+      if {![dict exists $cells_needed $pin] || [dict get $cells_needed $pin] < $cells} {
+        dict set cells_needed $pin $cells
+      }
+    }
+  } elseif {$check eq "setup"} {
+    dict set setup_slack $pin $mode [expr {[dict exists $setup_slack $pin $mode] ? \
+      min($slack, [dict get $setup_slack $pin $mode]) : $slack}]
+  } else {
+    error "Ends: unknown check in '$line'"
+  }
+}
+close $stream
+
+proc pin_setup_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack] 0]
+  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
+}
+
+set added 0
+set left 0
+foreach name [lsort [dict keys $cells_needed]] {
+  set cells [dict get $cells_needed $name]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "Ends: no pin $name in the database"
+  }
+  if {$cells > $most_cells} {
+    puts "Ends: $name needs $cells delay cells; $most_cells added"
+    set cells $most_cells
+  }
+  # The functional slack is timed here before and after; the BIST mode's comes from its list, less the same loss
+  set setup_before [pin_setup_slack $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set original [$iterm getNet]
+  set net $original
+  set inserted {}
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set inserted [concat $inserted \
+      [buffer_loads $net [list $iterm] sg13g2_dlygate4sd3_1 hold_end_$added [[$iterm getInst] getLocation]]]
+    set net [lindex $inserted end]
+    incr added
+  }
+  set setup_after [pin_setup_slack $pin]
+  set worst $setup_after
+  foreach mode {func bist} {
+    if {[dict exists $setup_slack $name $mode]} {
+      set worst [expr {min($worst, [dict get $setup_slack $name $mode] - ($setup_before - $setup_after))}]
+    }
+  }
+  if {$worst < $setup_margin} {
+    $iterm disconnect
+    $iterm connect $original
+    foreach {buffer output} $inserted {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    incr added -$cells
+    incr left
+    puts [format "Ends: %s left short of hold: %d cells would leave %.3f ns of setup" $name $cells $worst]
+  } else {
+    puts [format "Ends: %s gets %d delay cells; setup %.3f ns, %.3f before" $name $cells $worst $setup_before]
+  }
+}
+puts "Ends: $added delay cells added, [dict size $cells_needed] endpoints short of hold, $left left"

@@ -1,0 +1,38 @@
+# Endpoints near their hold or setup limit at one corner and mode, on the routed and extracted wires, for the
+# endpoint repair that follows the setup stages
+
+# Each corner and mode is timed in a session of its own with only its corner's views loaded, as sign-off does.
+# The file holds one line an endpoint pin: the pin and its worst slack.
+source flow/settings.tcl
+set corner $::env(LIST_CORNER)
+source flow/corner_views.tcl
+
+# Sign-off scales the extracted capacitance by 0.88 at the fast corner and 1.12 at the slow one
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set factor [dict get {fast 0.88 slow 1.12} $corner]
+adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
+write_spef $::env(LIST_FILE).spef
+read_spef $::env(LIST_FILE).spef
+file delete $::env(LIST_FILE).spef
+
+# The forwarded clocks and their data share the tree's leaf in the functional mode, as in the repair stages
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+if {$mode eq "func"} {
+  set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
+}
+set check $::env(LIST_CHECK)
+set limit $::env(LIST_SLACK)
+set lines {}
+foreach path_end [find_timing_paths -path_delay [dict get {hold min setup max} $check] -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+  set endpoint [get_property $path_end endpoint]
+  if {[$endpoint is_top_level_port]} {
+    continue
+  }
+  lappend lines [format "%s %.4f" [get_full_name $endpoint] [get_property $path_end slack]]
+}
+set stream [open $::env(LIST_FILE) w]
+puts -nonewline $stream [join [lsort -unique $lines] "\n"]
+close $stream
+puts "List: [llength $lines] endpoints within $limit ns of the $check limit in $mode at the $corner corner"
