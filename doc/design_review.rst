@@ -169,28 +169,30 @@ power of run 17 per tree. Of the ungated flops, only the ``link_clk`` ones staye
 Status of the covering runs
 ---------------------------
 
-The bench runs named above pass on the RTL of run 30 and, in sign-off's gate simulation, on its synthesized and
-final netlists (1f96421). The layout checks below come from sign-off and the project's checks on that run unless a
+The bench runs named above pass on the RTL of run 32 and, in sign-off's gate simulation, on its synthesized and
+final netlists (ddbda2b, built from a clean checkout). The layout checks below come from sign-off and the project's checks on that run unless a
 row names another.
 
 * DR-3: the ``remap`` run measures the first header byte at the pins against the interface's bound and passes. The
   output pads' delay is in sign-off's routed timing, which times ``out0_*`` and ``out1_*`` against their forwarded
-  clocks at every corner, and the outputs meet setup and hold in run 30.
-* DR-9: on the routed netlist with parasitics, idle is 23.0% and partial load 62.7% of full-load
+  clocks at every corner, and the outputs meet setup and hold in run 32.
+* DR-9: on the routed netlist with parasitics, idle is 22.9% and partial load 62.6% of full-load
   standard-cell power, against 18% and 60%. Both ratios are open. The clock trees draw more than half of the power
   in every workload, and the part that runs at idle is common to all three (runs 18 to 20).
 * DR-10: the project's IR check reports each rail for the three workloads, at 1.25 times full load and under the
-  BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.88%, VSS 0.40% and under
-  BIST VDD 0.60%, VSS 0.50%, against 2% (run 30). Sign-off's own IR check passes too. Since run 21 every core supply pad has a strap
-  of its own into the ring, and the VDD drop at 1.25 times full load fell from 0.84% (run 17) to 0.42% (run 20). In run 30 the worst
+  BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.89%, VSS 0.42% and under
+  BIST VDD 0.61%, VSS 0.49%, against 2% (run 32). Sign-off's own IR check passes too. Since run 21 every core supply pad has a strap
+  of its own into the ring, and the VDD drop at 1.25 times full load fell from 0.84% (run 17) to 0.42% (run 20). Since run 30 the worst
   VDD drop sits at one ``core_clk`` tree buffer, about twice run 23's, while the average drop is unchanged.
-* DR-11: ``spi_miso`` meets setup in ``func`` in run 30, with its flop beside its pad and the ``spi_sclk`` pad next
+* DR-11: ``spi_miso`` meets setup in ``func`` in run 32, with its flop beside its pad and the ``spi_sclk`` pad next
   to it. Run 19 missed it by 0.62 ns before that move.
-* DR-12: hold in ``shift`` and ``capture`` misses by 0.077 ns (slow corner) on one link input, ``link2_data[3]``,
-  whose hold cells the setup repair trimmed for the chain head that shares them. Every scan path between trees passes
-  its lockup latch, and the scan shift simulation on the final netlist passes through all eight chains.
-* CR-2: the link port registers meet the 0.6 ns limit in ``func`` at every corner in run 30, with eight delay cells
+* DR-12: hold in ``shift`` and ``capture`` is met at every corner in run 32 (worst 0.073 ns, fast corner). Run 30
+  missed it by 0.077 ns on ``link2_data[3]``, whose hold cells the setup repair had trimmed for the chain head that
+  shares them; a last stage now puts delay cells on the pin of any endpoint still short of hold (run 31). Every scan
+  path between trees passes its lockup latch, and the scan shift simulation on the final netlist passes through all
+  eight chains.
+* CR-2: the link port registers meet the 0.6 ns limit in ``func`` at every corner in run 32, with eight delay cells
   ahead of the link root-gate drivers. In ``shift`` and ``capture`` the port registers, all now on the link trees and
-  the SPI slave, meet the 1.5 ns limit at every corner (1.17 ns at the slow one).
+  the SPI slave, meet the 1.5 ns limit at every corner (1.15 ns at the slow one).
 * CR-3 and CR-4: the ``resets``, ``contexts`` and ``stopped_resets`` runs pass. ``stopped_resets`` found a line sent
   twice after a reset set and cleared with ``link_clk`` stopped, which 6ee15a5 and 367bffa mended in the read side.

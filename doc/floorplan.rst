@@ -38,6 +38,13 @@ At 52% the core needs 2.987 / 0.52 = 5.744 mm2, a side of 2396.5 um, with its or
 351.54) in die coordinates. The pad ring, seal ring and core ring leave 17.7 um to spare on each side of the 3100 um
 die. The routed chip of run 17 reads 52.7%.
 
+The netlist clean-up gives every tied pin a tie cell of its own, about 3,900 in all: the reset pins of the flops
+without a reset (every scan flop of the kit has one) and the SRAMs' mask and delay pins hold most of them. Once
+global placement has put the cells down, the tied pins in each 30 um square share one tie cell, up to the Liberty
+fanout limit of 8, and the pads keep their own. This removed 2,782 tie cells (about 20,000 um2) in runs 31 and 32 and took the
+routed utilization from 53.01% (run 30) to 52.66%, within the plan's 52% and its one point of room. The sharing
+comes after the placement stage's last timing command, since the timing graph does not follow these edits.
+
 Pad ring
 --------
 
@@ -340,8 +347,21 @@ scan-mode hold at the fast corner, so a functional path still short of the setup
 nearest its endpoint swapped for plain buffers, one at a time and at most three. The setup repair itself leaves
 the hold cells alone: sized up, they gave away the scan-mode hold of every endpoint behind them (run 26). A swap
 can still take delay from a capture flop whose data shares the string up to a branch, which is where run 30's one
-scan-mode hold miss comes from (run 28). Nets still over the slew limit less 5%, and SRAM inputs over their own tighter limit less
-5%, get a strong buffer beside the driver.
+scan-mode hold miss came from (run 28). Nets still over the slew limit less 5%, and SRAM inputs over their own
+tighter limit less 5%, get a strong buffer beside the driver. The setup repair leaves out buffer removal, whose
+slack estimate crashed this OpenROAD build in run 31.
+
+A last stage mends hold at single endpoints. Each mode and corner of the repairs is timed once more on the routed
+and extracted wires, a session each: hold in ``func``, ``bist``, ``shift`` and ``capture`` at the fast corner and in
+``shift`` and ``capture`` at the slow one, setup in ``func`` and ``bist`` at the slow one. An endpoint pin still
+short of its hold margin (0.05 ns in the functional modes, 0.1 ns in the scan modes) gets delay cells on its own
+pin, as many as the shortfall needs at the cell's least delay in that corner's Liberty, so no other endpoint behind
+a shared string loses hold or setup. The cells stay only where functional setup at the pin, timed before and
+after, and BIST setup less the same loss keep 0.15 ns. Tried on a copy of run 30's routed database, the stage put
+one cell on the capture flop of ``link2_data[3]`` (-0.077 ns at the slow corner), after which no scan-mode endpoint
+read below 0.049 ns at the slow or fast corner in the stage's own timing; sign-off was not run on that copy. In run 31 the stages before it
+already met hold everywhere; the one endpoint inside the margin (0.074 ns) kept too little setup for a cell, so
+the stage added none.
 
 The signal ports sit on the bond pads, which carry metal from Metal2 to TopMetal2. Each port is pinned on the bond
 pad's Metal5, so that no signal net reaches above the signal layers.

@@ -121,8 +121,8 @@ Order  Pad            Cell                 Direction    Centre (um)
 There are five core supply pairs and four I/O pairs, and the north side has a core pair only. All pads share the
 core and I/O rails of the pad ring by abutment. The timing corners take the core at 1.08, 1.20 and 1.32 V and the
 I/O at 3.0, 3.3 and 3.6 V. Each core supply pad has a strap of its own into the core ring. Sign-off put the chip at
-49.7 mW with its pads in the full-load bench run, and the static IR drop at 1.25 times full load was 0.88%
-on VDD and 0.40% on VSS against 2% (run 30). The specification's power section gives the three workloads.
+49.7 mW with its pads in the full-load bench run, and the static IR drop at 1.25 times full load was 0.89%
+on VDD and 0.42% on VSS against 2% (run 32). The specification's power section gives the three workloads.
 
 ``test_mode`` and ``scan_en`` are tied low on the board for operation. The input pads have no pull resistor, so
 a floating test pin could take the clock trees over.
@@ -198,9 +198,8 @@ share a line with another slave only through an external buffer.
 
 Inputs are timed with 0.5 ns transitions and outputs into 10 pF, with 5% on-chip variation on cells and wires. The
 10 pF lies beyond the output pads' Liberty limit but within their delay tables, so sign-off times those pins as macro
-pins. In run 30 every mode met setup and hold at the slow, typical and fast corners, with the outputs against their
-forwarded clocks and ``spi_miso`` included, except one scan-mode hold path on ``link2_data[3]`` (-0.077 ns at the
-slow corner), which the open items below list.
+pins. In run 32 every mode met setup and hold at the slow, typical and fast corners, with the outputs against their
+forwarded clocks and ``spi_miso`` included: setup by 0.182 ns at least, hold by 0.073 ns at least.
 
 Power-up and bring-up
 ---------------------
@@ -336,8 +335,8 @@ which all SRAMs pass reads 0x0000FF02 from ``BIST_STATUS`` and 0 from ``BIST_FAI
 The ``mbist`` bench run first starts the BIST during traffic and sees it refused. It then runs it with all resets
 held and checks the pass bits, ``BIST_FAIL`` and, afterwards, the lock and frames of each link. Sign-off's gate
 simulation repeats all eleven bench runs, this one included, on the synthesized netlist and on the final netlist of
-the layout, from three random starts and from all ones, and it passed in run 30. The static IR drop under the BIST
-workload was 0.60% on VDD and 0.50% on VSS (run 30).
+the layout, from three random starts and from all ones, and it passed in run 32. The static IR drop under the BIST
+workload was 0.61% on VDD and 0.49% on VSS (run 32).
 
 The ``bist`` timing mode is analysed with ``link_clk`` held low, as a front end that stops its clock during the BIST
 would leave it. The bench keeps ``link_clk`` running with the links idle.
@@ -353,8 +352,8 @@ through a mux that ``test_mode`` selects, and the other ten output pads are held
 Every chain starts and ends on a receiver flop, so that the flops that the tester drives and observes all lie on
 the ``link_clk`` trees, which ``core_clk`` reaches through the test mux about 3 ns after its own flops at the slow
 corner. The ``spi_sclk`` tree's test input passes delay cells that bring the SPI slave's flops close to them. The
-port registers of ``shift`` and ``capture`` then lie within 1.17 ns of their mean at the slow corner, against the
-limit of 1.5 ns (run 30).
+port registers of ``shift`` and ``capture`` then lie within 1.15 ns of their mean at the slow corner, against the
+limit of 1.5 ns (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +445,7 @@ Outline and views
    * - Core ring
      - VDD outside and VSS inside, 4 um wide on TopMetal1 and TopMetal2, 2 um apart and 2 um from the core
    * - Utilization
-     - 53.01% of the core in cells and macros (run 30)
+     - 52.66% of the core in cells and macros (run 32)
 
 ``make views``, which ``make signoff`` also runs, writes the views below into ``build/andover/views`` from the final
 database. Each view is read back in a fresh tool session (the LEF and Liberty in OpenROAD, the netlist with each
@@ -501,29 +500,23 @@ shows each read-back failing on a broken view.
 Open items
 ----------
 
-The chip is not signed off. Run 30 (commit 1f96421) found DRC clean, LVS clean, and passed equivalence, the
-crossings and the gate simulation of every bench run on the final netlist. The items below remain open, each with
-its cause in ``signoff/pending``.
+Sign-off passes: run 32, a build of commit ddbda2b from a clean checkout, gave ``SIGNOFF PASS andover`` with DRC
+clean, LVS clean, equivalence, the crossings and the gate simulation of every bench run on the final netlist. One
+project check stays open, with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 30)
+     - Figure (run 32)
      - Limit
    * - Idle standard-cell power
-     - 23.0% of 25.20 mW at full load
+     - 22.9% of 25.29 mW at full load
      - 18%
    * - Partial-load standard-cell power
-     - 62.7% of full load
+     - 62.6% of full load
      - 60%
-   * - Hold in ``shift`` and ``capture``
-     - -0.077 ns at the slow corner on ``link2_data[3]``
-     - 0
-   * - Utilization
-     - 53.01% of the core
-     - 52%, one point of room
 
-The hold miss is in the scan modes only, on a tester input: the tester should change ``link2_data[3]`` at least
-0.1 ns after the rising edge of ``core_clk``. The power ratios are a limit of the current clock trees, which draw
-more than half of the power in every workload. The utilization is a layout figure and has no effect at the pins.
+The power ratios are a limit of the current clock trees, which draw more than half of the power in every workload.
+At the pins they mean 1.25 mW more at idle, and 0.67 mW more under partial load, than the specification's
+ratios allow.

@@ -495,7 +495,7 @@ must stay under 20% of full load, and idle is aimed at 10%. At idle only the rec
 descrambler run, together with the ungated tree trunks. No SRAM is enabled, and the core clock stops at the root
 gates.
 
-The table gives the three workloads on the final netlist of run 30 with its parasitics at the typical
+The table gives the three workloads on the final netlist of run 32 with its parasitics at the typical
 corner, each in its window of the bench run, and the static IR drop of each core rail from the ten supply pads. The
 SRAM and pad figures rest on their Liberty views alone and are estimates. The pads' power is drawn from IOVDD and
 mostly charges the 10 pF board loads, so it is not on the core rails.
@@ -510,35 +510,35 @@ mostly charges the 10 pF board loads, so it is not on the core rails.
      - Pads (mW, estimate)
      - IR drop, VDD and VSS
    * - Full load
-     - 25.20
+     - 25.29
      - 100.0%
      - 0.783
      - 92.9
-     - 0.70%, 0.32%
+     - 0.71%, 0.33%
    * - Partial load
-     - 15.80
-     - 62.7%
+     - 15.84
+     - 62.6%
      - 0.393
      - 46.2
-     - 0.59%, 0.25%
+     - 0.60%, 0.27%
    * - Idle
-     - 5.79
-     - 23.0%
+     - 5.80
+     - 22.9%
      - 0.005
      - 0.1
-     - 0.50%, 0.19%
+     - 0.51%, 0.21%
    * - Full load x1.25 (limit 2%)
      -
      -
      -
      -
-     - 0.88%, 0.40%
+     - 0.89%, 0.42%
    * - Memory BIST, link 0's pair
      -
      -
      -
      -
-     - 0.60%, 0.50%
+     - 0.61%, 0.49%
 
 The idle and partial-load limits are not met. The clock trees draw more than half of the standard-cell power in
 every workload, and the part that runs at idle (the ungated ``core_clk`` net over the east region and the link

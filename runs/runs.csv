@@ -30,3 +30,5 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 28_repair_corners,2026-12-20,4dba53e+,sign-off timing,0.090,0.000,-0.077,0,,3044029,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
 29_trim_and_scan_data,2026-12-20,0e7ac06,sign-off timing,-4.252,-49.55,-0.144,0,,,-0.05/-0.59,-1.50/-26.75,,,-4.30/-50.31
 30_layout_1f96421,2026-12-21,1f96421,sign-off,0.090,0.000,-0.077,0,0,3044029,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
+31_ties_and_hold_ends,2026-12-21,ddbda2b,sign-off,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,,-1.47/-23.81,,0.18/0.00
+32_release_ddbda2b,2026-12-21,ddbda2b,sign-off,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,-1.50/-26.75,-1.47/-23.81,,0.18/0.00
