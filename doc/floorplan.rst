@@ -300,7 +300,8 @@ Sign-off times them one corner at a time. Hold is then repaired again in the ``s
 in a session of its own with a margin of 0.1 ns. In test mode the ``link_clk`` and ``spi_sclk`` trees hang behind
 their muxes and clock up to 2.5 ns after the ``core_clk`` flops, so this pass pads the scan paths into them and the
 inputs that the tester drives. ``clock_tree.rpt`` in the build's reports gives the
-insertion delay and skew of every tree and every gated branch.
+insertion delay and skew of every tree and every gated branch (until run 33 it filed the branches behind the link
+root gates' delay cells under an ``unknown`` tree).
 
 The ``spi_sclk`` test mux takes ``core_clk`` from the same gate as the ``link_clk`` one, but it stands on the north
 side beside its pad, so the SPI slave clocks about 1.6 ns before the link capture flops in test mode at the slow

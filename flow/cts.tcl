@@ -369,19 +369,23 @@ estimate_parasitics -placement
 # Link branches. The tree builder balances no branch against another, so the four links' capture flops, which
 # are the link port registers, can lie apart by their trunks from the corner. A delay cell ahead of an early
 # link's root-gate driver brings its mean arrival within 0.15 ns of the latest link's.
-proc capture_arrivals {} {
+# Mean clock arrival at the register clock pins whose names match a pattern, the earlier of rise and fall, by the
+# pattern's first group, or under an empty key for a pattern without one
+proc mean_arrivals {pattern} {
   set arrivals {}
   foreach pin [get_pins -quiet [all_registers -clock_pins]] {
-    set name [get_full_name $pin]
-    if {[regexp {g_link\[([0-3])\]\.u_rx/u_capture\.} $name -> link]} {
-      dict lappend arrivals $link [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    if {[regexp $pattern [get_full_name $pin] -> key]} {
+      dict lappend arrivals $key [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
     }
   }
   set means {}
-  dict for {link values} $arrivals {
-    dict set means $link [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {key values} $arrivals {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
+}
+proc capture_arrivals {} {
+  return [mean_arrivals {g_link\[([0-3])\]\.u_rx/u_capture\.}]
 }
 set link_delays 0
 for {set round 0} {$round < 12} {incr round} {
@@ -418,21 +422,12 @@ puts "CTS: $link_delays delay cells ahead of the link root-gate drivers"
 # tester's spi_mosi needs as much hold delay as the SPI clock arrives late, out of the 8 ns that setup leaves
 # it in operation, and at 0.4 ns the repairs could no longer meet both (run 26).
 proc test_arrivals {} {
-  set link {}
-  set spi {}
-  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
-    set name [get_full_name $pin]
-    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-    if {[regexp {g_link\[[0-3]\]\.u_rx/u_capture\.} $name]} {
-      lappend link $arrival
-    } elseif {[regexp {u_regs\.u_slave\.} $name]} {
-      lappend spi $arrival
-    }
-  }
-  if {![llength $link] || ![llength $spi]} {
+  set link [mean_arrivals {g_link\[[0-3]\]\.u_rx/u_capture\.}]
+  set spi [mean_arrivals {u_regs\.u_slave\.}]
+  if {![dict size $link] || ![dict size $spi]} {
     error "CTS: no link capture or SPI slave registers to time in test mode"
   }
-  return [list [expr {[tcl::mathop::+ {*}$link] / [llength $link]}] [expr {[tcl::mathop::+ {*}$spi] / [llength $spi]}]]
+  return [list [dict get $link {}] [dict get $spi {}]]
 }
 set spi_mux [lindex [dict get $roots spi_sclk] 0]
 set_case_analysis 1 [get_ports test_mode]

@@ -290,6 +290,29 @@ proc place_beside {inst point} {
   $inst setLocation [lindex $point 0] [lindex $point 1]
   $inst setPlacementStatus PLACED
 }
+
+# A mux between an output pad and its functional net, which test_mode switches to the test net (connected later
+# when empty), placed in the core as near the pad as the core allows. Returns the mux and its point.
+proc pad_test_mux {pad name output test_net} {
+  global block mux_master test_mode
+  set functional [[$pad findITerm c2p] getNet]
+  set mux [odb::dbInst_create $block $mux_master $name]
+  set mux_out [odb::dbNet_create $block $output]
+  [$pad findITerm c2p] disconnect
+  [$mux findITerm A0] connect $functional
+  if {$test_net ne ""} {
+    [$mux findITerm A1] connect $test_net
+  }
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $mux_out
+  [$pad findITerm c2p] connect $mux_out
+  lassign [center $pad] x y
+  set core [$block getCoreArea]
+  set point [list [expr {min(max($x, [$core xMin]), [$core xMax] - [$mux_master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$mux_master getHeight])}]]
+  place_beside $mux $point
+  return [list $mux $point]
+}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [pad_net [lindex $scan_ins $chain]]
   set previous_inst ""
@@ -333,20 +356,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Scan output: a mux ahead of the output pad, selected by test_mode
-  set out_pad [$block findInst u_pad_[lindex $scan_outs $chain]]
-  set functional [[$out_pad findITerm c2p] getNet]
-  set mux [odb::dbInst_create $block $mux_master scan_out_mux_$chain]
-  set mux_out [odb::dbNet_create $block scan_out_$chain]
-  [$out_pad findITerm c2p] disconnect
-  [$mux findITerm A0] connect $functional
-  [$mux findITerm A1] connect $previous
-  [$mux findITerm S] connect $test_mode
-  [$mux findITerm X] connect $mux_out
-  [$out_pad findITerm c2p] connect $mux_out
-  lassign [center $out_pad] x y
-  set core [$block getCoreArea]
-  place_beside $mux [list [expr {min(max($x, [$core xMin]), [$core xMax] - [$mux_master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$mux_master getHeight])}]]
+  pad_test_mux [$block findInst u_pad_[lindex $scan_outs $chain]] scan_out_mux_$chain scan_out_$chain $previous
   lappend report_rows [list $chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $length $first [[lindex $flops end] getName] $listing]
 }
 
@@ -358,23 +368,11 @@ foreach pad [$block getInsts] {
   if {![regexp {^u_pad_(out[01]_(data_[4-7]|valid))$} [$pad getName] -> output]} {
     continue
   }
-  set functional [[$pad findITerm c2p] getNet]
-  set mux [odb::dbInst_create $block $mux_master test_out_mux_$output]
+  lassign [pad_test_mux $pad test_out_mux_$output test_out_$output ""] mux point
   set tie [odb::dbInst_create $block $tie_low test_out_tie_$output]
-  set mux_out [odb::dbNet_create $block test_out_$output]
   set tie_out [odb::dbNet_create $block test_out_${output}_low]
-  [$pad findITerm c2p] disconnect
-  [$mux findITerm A0] connect $functional
   [$tie findITerm L_LO] connect $tie_out
   [$mux findITerm A1] connect $tie_out
-  [$mux findITerm S] connect $test_mode
-  [$mux findITerm X] connect $mux_out
-  [$pad findITerm c2p] connect $mux_out
-  lassign [center $pad] x y
-  set core [$block getCoreArea]
-  set point [list [expr {min(max($x, [$core xMin]), [$core xMax] - [$mux_master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$mux_master getHeight])}]]
-  place_beside $mux $point
   place_beside $tie $point
   incr held
 }

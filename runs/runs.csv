@@ -32,3 +32,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 30_layout_1f96421,2026-12-21,1f96421,sign-off,0.090,0.000,-0.077,0,0,3044029,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
 31_ties_and_hold_ends,2026-12-21,ddbda2b,sign-off,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,,-1.47/-23.81,,0.18/0.00
 32_release_ddbda2b,2026-12-21,ddbda2b,sign-off,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,-1.50/-26.75,-1.47/-23.81,,0.18/0.00
+33_refactor_rebuild,2026-12-21,28f778b+,layout,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,-1.50/-26.75,-1.47/-23.81,,0.18/0.00

@@ -30,7 +30,8 @@ proc clock_branch {net} {
     } elseif {[string match sg13g2_slgcp_* $cell]} {
       lassign [clock_branch [[$inst findITerm CLK] getNet]] tree gate
       set result [list $tree [expr {$gate eq "-" ? [$inst getName] : "$gate > [$inst getName]"}]]
-    } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+    } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]
+              || [string match sg13g2_dlygate* $cell]} {
       set result [clock_branch [[$inst findITerm A] getNet]]
     }
   }
