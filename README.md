@@ -32,7 +32,8 @@ Since run 30, two flow changes closed the last timing miss and utilization. Plac
 after the setup repairs times every mode and corner again and puts delay cells on the pin of any endpoint still
 short of hold, where setup allows; in run 32 the stages before it had already met hold (worst +0.073 ns, against
 -0.077 ns in run 30), and it added none. The setup repair no longer removes buffers, a move that crashed this
-OpenROAD build (run 31). Runs 24 to 31 record each step, the failed ones too.
+OpenROAD build (run 31). Run 33 rebuilt the stages that later commits changed (repeated code mended, the tree
+report corrected) and got run 32's databases byte for byte. Runs 24 to 33 record each step, the failed ones too.
 
 RTL freeze is declared at commit 097480d (specification, section "RTL freeze and core outline"), with a square core
 of 2396.5 um for 52% utilization inside the 3.1 mm die. The RTL changed since for three reasons, each from a failing
