@@ -16,11 +16,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# The forwarded clocks and their data share the tree's leaf, and sign-off finds the outputs' hold met. In the
-# scan modes the outputs are scan outputs, whose hold is repaired.
-if {[file tail $::env(SDC_FILE)] eq "func.sdc"} {
-  set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
-}
 # Run 17 met setup here by 0.04 ns and missed it by 0.85 ns on seven endpoints once routed and extracted,
 # mostly behind the long register-bank nets that the wire-length limit now buffers. A margin of 0.3 ns
 # covers the rest of that step on most paths, and the repair on routed wires takes what is left.

@@ -26,10 +26,7 @@ foreach inst [$block getInsts] {
 
 # The wires carry sign-off's corner scaling of the extracted capacitance, 1.12 at the slow corner and 0.88 at the
 # fast one; the margins cover the rest of the step to sign-off
-set functional [expr {[file tail $::env(SDC_FILE)] eq "func.sdc"}]
-if {$functional} {
-  set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
-}
+set functional [expr {$mode eq "func"}]
 remove_fillers
 global_route -start_incremental
 

@@ -22,9 +22,9 @@ foreach line [split [read $stream] "\n"] {
   if {[llength $line] != 5} {
     error "Ends: cannot read '$line' in $::env(ENDS_LIST)"
   }
-  lassign $line mode list_corner check pin slack
+  lassign $line list_mode list_corner check pin slack
   if {$check eq "hold"} {
-    set short [expr {[dict get $hold_margin $mode] - $slack}]
+    set short [expr {[dict get $hold_margin $list_mode] - $slack}]
     if {$short > 0} {
       set cells [expr {int(ceil($short / [dict get $cell_delay $list_corner]))}]
       if {![dict exists $cells_needed $pin] || [dict get $cells_needed $pin] < $cells} {
@@ -32,8 +32,8 @@ foreach line [split [read $stream] "\n"] {
       }
     }
   } elseif {$check eq "setup"} {
-    dict set setup_slack $pin $mode [expr {[dict exists $setup_slack $pin $mode] ? \
-      min($slack, [dict get $setup_slack $pin $mode]) : $slack}]
+    dict set setup_slack $pin $list_mode [expr {[dict exists $setup_slack $pin $list_mode] ? \
+      min($slack, [dict get $setup_slack $pin $list_mode]) : $slack}]
   } else {
     error "Ends: unknown check in '$line'"
   }
@@ -71,9 +71,9 @@ foreach name [lsort [dict keys $cells_needed]] {
   }
   set setup_after [pin_setup_slack $pin]
   set worst $setup_after
-  foreach mode {func bist} {
-    if {[dict exists $setup_slack $name $mode]} {
-      set worst [expr {min($worst, [dict get $setup_slack $name $mode] - ($setup_before - $setup_after))}]
+  foreach list_mode {func bist} {
+    if {[dict exists $setup_slack $name $list_mode]} {
+      set worst [expr {min($worst, [dict get $setup_slack $name $list_mode] - ($setup_before - $setup_after))}]
     }
   }
   if {$worst < $setup_margin} {

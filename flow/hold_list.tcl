@@ -8,19 +8,12 @@ set corner $::env(LIST_CORNER)
 source flow/corner_views.tcl
 
 # Sign-off scales the extracted capacitance by 0.88 at the fast corner and 1.12 at the slow one
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-set factor [dict get {fast 0.88 slow 1.12} $corner]
-adjust_rc -cc_factor $factor -gndc_factor $factor -res_factor 1.0
+source flow/extract_wires.tcl
+extract_wires [dict get {fast 0.88 slow 1.12} $corner]
 write_spef $::env(LIST_FILE).spef
 read_spef $::env(LIST_FILE).spef
 file delete $::env(LIST_FILE).spef
 
-# The forwarded clocks and their data share the tree's leaf in the functional mode, as in the repair stages
-set mode [file rootname [file tail $::env(SDC_FILE)]]
-if {$mode eq "func"} {
-  set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
-}
 set check $::env(LIST_CHECK)
 set limit $::env(LIST_SLACK)
 set lines {}

@@ -98,6 +98,9 @@ report_design_area
 # puts in one 30 um square share a tie, up to the Liberty fanout limit of 8. Pad pins keep their own. The
 # edits go past the timing graph, on which repair_design then stopped (signal 11), so they come after the last
 # timing command of the stage, and the later stages read the netlist afresh.
+proc tie_output {inst} {
+  return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
 proc share_ties {bin fanout} {
   set block [ord::get_db_block]
   set bin [expr {round($bin * [$block getDbUnitsPerMicron])}]
@@ -108,7 +111,7 @@ proc share_ties {bin fanout} {
       if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
         continue
       }
-      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set output [tie_output $inst]
       set net [$output getNet]
       if {$net eq "NULL" || [llength [$net getBTerms]]} {
         continue
@@ -128,7 +131,7 @@ proc share_ties {bin fanout} {
       for {set first 0} {$first < [llength $members]} {incr first $fanout} {
         set group [lrange $members $first [expr {$first + $fanout - 1}]]
         set keep [lindex $group 0 0]
-        set keep_net [[lindex [lmap iterm [$keep getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+        set keep_net [[tie_output $keep] getNet]
         foreach member [lrange $group 1 end] {
           lassign $member inst load
           if {$inst eq $keep} {

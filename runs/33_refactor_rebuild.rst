@@ -27,3 +27,15 @@ flow as well. Sign-off was not run again. The tree report now reads::
   core_clk   (all)                                                                      1707    1.751    2.909    4.066    2.315
   link_clk   (all)                                                                      4414    1.835    4.290    5.310    3.475
   spi_sclk   (all)                                                                        96    1.136    1.827    1.984    0.849
+
+A second pass over the same changes mended three more repeated pieces:
+
+* the functional mode's output hold exception, written in the routed-wire repair, the global-route repair and the
+  endpoint lists, now stands once in ``flow/corner_views.tcl``
+* the scaled extraction, written in ``flow/extract.tcl`` and ``flow/hold_list.tcl``, is one procedure
+  (``flow/extract_wires.tcl``)
+* the tie cells' output lookup in ``flow/place.tcl`` is one procedure
+
+``make layout`` again reran placement, the global-route repairs, every extraction and every repair on routed
+wires. Every database, the final DEF and the netlist again matched the sums above, and placement's
+(``f050c3b5...``) and the routed database's did too.
