@@ -27,6 +27,14 @@ the idle and partial-load power ratios, which stay open in `signoff/pending`:
 |---|---|---|---|
 | Idle and partial-load power | 22.9% and 62.6% of full load | 18% and 60% | the clock trees that run at idle (ungated `core_clk` net, open link branches) are common to every workload; three attempts in runs 18 to 20 |
 
+The mutants check is not steady on this machine. Mutant 4 (`rtl/line_sched.sv:179`, `served[3]` stuck at 1 in the
+winner's subtraction) changes no output, and sign-off replaces it once its proof shows that. When that proof does
+not finish within the tool's time, the mutant counts as a survivor and the check reads 25 of 30 (83.3%, under the
+85% bar). The RTL and bench were the same in all seven runs of the check on 2026-12-21: three CI runs, and four
+repeats in the last CI clone at 12 and 6 jobs. Two read 25 of 30: the CI run at 941e5c1, and one repeat with the
+top-level `patience` doubled, which does not change this proof's CPU limit. The other five read 26 of 30. No test can
+catch an equivalent mutant, so this remains a known weakness of the check's run, not of the bench.
+
 Since run 30, two flow changes closed the last timing miss and utilization. Placement now lets the tied pins in each
 30 um square share one tie cell (2,782 fewer cells), which took utilization from 53.01% to 52.66%. A last stage
 after the setup repairs times every mode and corner again and puts delay cells on the pin of any endpoint still
