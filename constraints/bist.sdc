@@ -1,4 +1,4 @@
-# Memory BIST: core_clk and spi_sclk run, link_clk is stopped
+# Memory BIST mode
 
 # Test controls held low, as in operation
 set_case_analysis 0 [get_ports test_mode]

@@ -1,6 +1,6 @@
 # Scan capture
 
-# Test mode without scan enable: one capture pulse on core_clk through every tree
+# Test mode, scan enable low
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,6 +1,6 @@
 # Board and library margins shared by every mode
 
-# On-chip variation, also on the SRAMs, which have slow, typical and fast views
+# On-chip variation, SRAMs included
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

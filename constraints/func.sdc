@@ -1,4 +1,4 @@
-# Functional mode: all clocks run
+# Functional mode
 
 # Test controls held low in operation, so the clock muxes pass link_clk and spi_sclk
 set_case_analysis 0 [get_ports test_mode]

@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks link_clk]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
 
-# Forwarded output clocks: core_clk through each builder's gate and its output pad
+# Output clocks forwarded from core_clk
 foreach output {out0 out1} {
   create_generated_clock -name ${output}_clk -source [get_ports core_clk] -divide_by 1 [get_ports ${output}_clk]
   set_clock_uncertainty -setup 0.3 [get_clocks ${output}_clk]
@@ -20,7 +20,7 @@ foreach output {out0 out1} {
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Links: data and control on both edges of the forwarded link_clk
+# Double-data-rate link inputs
 set link_inputs [get_ports {link0_* link1_* link2_* link3_*}]
 set_input_delay -clock link_clk -max 4.0 $link_inputs
 set_input_delay -clock link_clk -min 1.0 $link_inputs
@@ -34,7 +34,7 @@ foreach output {out0 out1} {
   set_output_delay -clock ${output}_clk -min 0.0 $data_ports
 }
 
-# SPI mode 0: the master drives on the falling edge and samples on the rising one
+# In SPI mode 0 the master drives on the falling edge and samples on the rising one
 set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
@@ -45,15 +45,15 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Crossings between core_clk and spi_sclk: the toggle handshakes and their held data pass two-flop
-# synchronizers, so the paths are bounded by the shorter period and their hold checks dropped
+# Toggle handshakes and their held data cross between core_clk and spi_sclk through two-flop synchronizers.
+# The paths are bounded by the shorter period and have no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
-# Crossings between core_clk and link_clk: Gray pointers, toggle handshakes with held data and the
-# hold requests pass two-flop synchronizers, so the same bound applies
+# Between core_clk and link_clk the Gray pointers, the toggle handshakes with held data and the hold
+# requests pass two-flop synchronizers too, and take the same bound
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]

@@ -1,6 +1,6 @@
 # Scan shift
 
-# Test mode with scan enable: the clock muxes select core_clk and every flop shifts
+# Test mode, scan enable high
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

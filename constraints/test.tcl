@@ -13,7 +13,7 @@ foreach output {out0 out1} {
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Tester timing: 20% of the test period each way. rst_n is held high by case analysis. link_clk and spi_sclk
+# Tester ports at 20% of the test period each way. rst_n is held by case analysis, and link_clk and spi_sclk
 # reach only the test muxes, which deselect them.
 set test_inputs [get_ports {link0_* link1_* link2_* link3_* spi_cs_n spi_mosi}]
 set test_outputs [get_ports {out0_data* out0_valid out1_data* out1_valid spi_miso}]

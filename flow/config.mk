@@ -8,18 +8,18 @@ export VERILOG_FILES = $(ANDOVER_RTL)
 export SDC_FILE = $(ANDOVER_ROOT)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# The delay script (ABC_AREA) gave the faster logic on this kit; the period is core_clk's
+# ABC's area script gave the faster logic on this kit. The period is core_clk's.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
-# Keep the units as modules so cells keep their owner's name; glue below the size is flattened
+# Units stay modules so that their cells keep the unit's name. Smaller glue logic is flattened.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 500
 
 # ABC's buffers are taken out again at the floorplan
 export REMOVE_ABC_BUFFERS = 1
 
-# Pads are instantiated, never mapped to: ABC would otherwise use input pads as buffers
+# Pads are kept out of mapping, because ABC would otherwise use input pads as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # SRAM and pad views

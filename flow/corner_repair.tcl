@@ -1,8 +1,8 @@
 # Repair at one corner on the global-route wires
 
-# With both corners in one session, repair_design left slew and capacitance misses of up to 70% on the
-# long BIST and register-bank nets, and hold repair left scan paths short at both corners. Each corner and
-# mode gets a session of its own here, with only its corner's views loaded.
+# Each corner and mode is repaired in a separate OpenROAD process with only its corner's views loaded. With
+# both corners loaded, repair_design left slew and capacitance misses of up to 70% on the long BIST and
+# register-bank nets, and hold repair left scan paths short.
 source flow/settings.tcl
 set corner $::env(REPAIR_CORNER)
 source flow/corner_views.tcl
@@ -16,15 +16,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Run 17 met setup here by 0.04 ns and missed it by 0.85 ns on seven endpoints once routed and extracted,
-# mostly behind the long register-bank nets that the wire-length limit now buffers. A margin of 0.3 ns
-# covers the rest of that step on most paths, and the repair on routed wires takes what is left.
+# Detailed routing and extraction can cost a path up to 0.85 ns of setup against this estimate. The 0.3 ns
+# margin covers that step on most paths, and the repair on routed wires takes the rest.
 if {$corner eq "slow"} {
   repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
 
-# Detailed routing and the repair on routed wires moved hold by up to 0.12 ns from this estimate
+# The hold margin covers the later routing and repair, which move hold by up to 0.12 ns from this estimate
 repair_timing -hold -hold_margin [expr {$corner eq "fast" ? 0.15 : 0.05}]
 
 global_route -start_incremental

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Tree roots: the core_clk pad, and the test muxes behind the link_clk and spi_sclk pads
+# Tree roots at the core_clk pad and the link_clk and spi_sclk test muxes
 proc pad_output {name} {
   global block
   return [[[$block findInst u_pad_$name] findITerm p2c] getNet]
@@ -27,12 +27,10 @@ foreach clock {link_clk spi_sclk} {
   }
 }
 
-# Each mux beside its pad and each root gate beside its root, so the gates cut in ahead of the tree. The
-# legalizer spreads them out from the point given. The ungated link_clk flops (link holds, request
-# synchronizers and root-gate enables) go beside the mux too: left beside the FIFO channels, they spread the
-# root net over the core, and the tree builder cloned the mux out there, which put the capture flops 1.5 ns
-# later (run 19). The 63 ungated core_clk flops stay where placement put them: moved beside the pad, their nets
-# and scan hops added 0.6 m of wire and overflowed global routing between the pad and the scheduler (run 18).
+# Each mux goes beside its pad and each root gate beside its root, so that the gates cut in ahead of the tree.
+# The ungated link_clk flops go beside the mux too, because near the FIFO channels they spread the root net over
+# the core and the tree builder cloned the mux there, which made the capture flops 1.5 ns late. The ungated
+# core_clk flops stay in place, because moved beside the pad they overflowed global routing there.
 set core [$block getCoreArea]
 proc beside {inst point} {
   global core
@@ -75,8 +73,7 @@ dict for {clock root} $roots {
 detailed_placement
 check_placement
 
-# A root gate's own cell is weak, and its branch lies far from the root: a strong buffer beside each gate drives
-# the run to the branch
+# A strong buffer beside each root gate drives the long run to its branch, which the gate's weak cell cannot
 source flow/edit.tcl
 set root_nets [lmap root [dict values $roots] {lindex $root 1}]
 set drivers 0
@@ -91,11 +88,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
-# Tree: IHP's fanout limit of 8 binds the leaves and the root too. The root nets keep the default rule,
-# since repair after a tree with non-default rules has stopped on ODB-0445.
-# Gates and macros are not balanced against the registers of the same net, and no dummy loads are added:
-# both would put cells that toggle at idle on the always-on nets. The ungated registers take the early clock,
-# and hold on their paths into the gated branches is repaired with data-path buffers.
+# Clusters of 8 follow the kit's fanout limit. No non-default rule is applied, because repair after a tree with
+# one stopped on ODB-0445. Gates and macros are not balanced against the registers of their net and no dummy
+# loads are added, because both would put cells that toggle at idle on the always-on nets.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
@@ -110,9 +105,9 @@ proc clock_driver {net} {
   return NULL
 }
 
-# Forwarded clocks: each clock pad takes its clock from the tree's leaf at its builder's pad registers, so
-# clock and data leave the tree together and the pad delays cancel. The register lies behind buffers and the
-# test-mode output mux.
+# Each forwarded clock pad is fed from the tree leaf of its builder's pad registers, so that clock and data
+# leave the tree together and the pad delays cancel. driving_inst finds the register back through buffers and
+# the test-mode output mux.
 proc driving_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -135,16 +130,15 @@ foreach output {out0 out1} {
   $clock_pin disconnect
   $clock_pin connect $leaf
 
-  # The pad lies up to 0.8 mm from the leaf; a buffer beside the register drives that run, so the leaf's
-  # registers keep a short net
+  # A buffer beside the register drives the run of up to 0.8 mm to the pad, so that the leaf's registers keep
+  # a short net
   buffer_loads $leaf [list $clock_pin] sg13g2_buf_8 ${output}_clk_driver [center $register]
   [$block findNet ${output}_clk_driver_out] setSigType CLOCK
   puts "CTS: ${output}_clk from [$leaf getName], the leaf of [$register getName]"
 }
 
-# The output pads switch faster falling than rising, so data that falls can overtake the forwarded clock's
-# rising edge by up to 0.36 ns at the fast corner. Two delay cells ahead of each data pad give hold its margin,
-# and setup at the pins has almost 4 ns to spare.
+# Two delay cells go ahead of each data pad, because the output pads switch faster falling than rising and
+# falling data can overtake the forwarded clock by up to 0.36 ns at the fast corner. Setup has almost 4 ns spare.
 set delays 0
 foreach pad [$block getInsts] {
   if {[regexp {^u_pad_out[01]_(data_[0-7]|valid)$} [$pad getName]]} {
@@ -156,15 +150,14 @@ foreach pad [$block getInsts] {
   }
 }
 
-# With the corners mixed, the flow sees these paths near their setup limit and would size the delays away.
-# global_connect passes over dont_touch cells, so their supplies are tied first.
+# The delay cells are dont_touch, because with both corners loaded repair sees these paths near their setup
+# limit and would size them away. global_connect skips dont_touch cells, so it runs first.
 global_connect
 set_dont_touch [get_cells output_hold_delay_*]
 
-# spi_miso has 7 ns from the falling edge for the clock pad, the tree, its flop and the output pad, which
-# leaves no room for a balanced tree: its clock inverter takes the frame gate's output straight, and the flop
-# and inverter stand beside the spi_miso pad, whose neighbour is the spi_sclk pad with the gate. Beside the gate
-# the flop needed a buffer to reach the pad and missed by 0.29 ns (run 20).
+# spi_miso has 7 ns from the falling edge through the clock pad, tree, flop and output pad, which leaves no room
+# for a balanced tree. Its clock inverter is fed straight from the frame gate, and the flop and inverter are
+# placed beside the spi_miso pad, next to the spi_sclk pad and the gate.
 set miso_flop [driving_inst [[[$block findInst u_pad_spi_miso] findITerm c2p] getNet]]
 set inverter [[clock_driver [[$miso_flop findITerm CLK] getNet]] getInst]
 set gate_net [[$inverter findITerm A] getNet]
@@ -179,9 +172,9 @@ beside $inverter $miso_pad
 beside $miso_flop $miso_pad
 puts "CTS: [$miso_flop getName] clocked from [$gate getName] through [$inverter getName]"
 
-# Clock repeaters: a leaf net that the legalized tree left long gets a buffer at each far group of its
-# registers and macro pins, and repeaters on the way there, so no clock pin sees the slew of a millimetre of
-# wire. Trunks are left as built, so the branches keep their balance.
+# Clock repeaters
+# A long leaf net gets a buffer at each far group of loads and repeaters on the way there, to keep a millimetre
+# of wire off any clock pin. Trunks are left as built to keep the branches balanced.
 set tree_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_* sg13g2_slgcp_*}
 proc tree_cell {inst} {
   global tree_cells
@@ -341,10 +334,9 @@ foreach net [$block getNets] {
 }
 puts "CTS: $repeaters clock repeaters on $repeated_nets long clock nets"
 
-# The link_clk pad passes a falling edge about 0.8 ns later than a rising one at the slow corner (0.5 ns at the
-# fast one), so the falling-edge capture flops clock that much after the rising-edge ones, and the spread of the
-# link port registers broke the 0.6 ns limit. A delay cell ahead of each rising-edge capture flop's clock pin
-# brings both halves together at every corner.
+# A delay cell ahead of each rising-edge link capture flop lines it up with the falling-edge ones. The link_clk
+# pad passes a falling edge about 0.8 ns later than a rising one at the slow corner (0.5 ns at the fast one),
+# which spread the link port registers past the 0.6 ns limit.
 set capture_delays 0
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -366,11 +358,10 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Link branches. The tree builder balances no branch against another, so the four links' capture flops, which
-# are the link port registers, can lie apart by their trunks from the corner. A delay cell ahead of an early
-# link's root-gate driver brings its mean arrival within 0.15 ns of the latest link's.
-# Mean clock arrival at the register clock pins whose names match a pattern, the earlier of rise and fall, by the
-# pattern's first group, or under an empty key for a pattern without one
+# Link branches
+# The tree builder does not balance branches against each other, so the four links' capture flops can lie
+# apart. Delay cells ahead of an early link's root-gate driver bring it within 0.15 ns of the latest link.
+# Mean clock arrival at the matching register clock pins, keyed by the pattern's first group
 proc mean_arrivals {pattern} {
   set arrivals {}
   foreach pin [get_pins -quiet [all_registers -clock_pins]] {
@@ -415,12 +406,11 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "CTS: $link_delays delay cells ahead of the link root-gate drivers"
 
-# The spi_sclk tree in test mode. Its flops that take spi_mosi and spi_cs_n and drive spi_miso are port
-# registers beside the link capture flops, but its test clock comes from the same gate as the link trees'
-# and reaches them about 1.6 ns earlier at the slow corner. Delay cells ahead of the mux's test input, which
-# only test mode uses, bring their mean arrival within 0.7 ns of the link capture flops'. No closer: the
-# tester's spi_mosi needs as much hold delay as the SPI clock arrives late, out of the 8 ns that setup leaves
-# it in operation, and at 0.4 ns the repairs could no longer meet both (run 26).
+# spi_sclk tree in test mode
+# In test mode the SPI port registers clock about 1.6 ns before the link capture flops at the slow corner.
+# Delay cells on the mux's test input bring them within 0.7 ns and no closer, because spi_mosi needs as much
+# hold delay as its clock is late and functional setup leaves it only 8 ns. At 0.4 ns the repairs could not
+# meet both.
 proc test_arrivals {} {
   set link [mean_arrivals {g_link\[[0-3]\]\.u_rx/u_capture\.}]
   set spi [mean_arrivals {u_regs\.u_slave\.}]
@@ -453,14 +443,13 @@ puts "CTS: $spi_delays delay cells ahead of the spi_sclk mux's test input"
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair at both corners. The hold margin covers the step from estimated to extracted wires, which cost up to
-# 0.24 ns on the long nets into the SRAMs and on the link reset. With both corners in one session a forwarded
-# clock takes the slow corner's latency against fast data, so the outputs' hold is left to the single-corner
-# check at sign-off, where the shared tree leaf gives it a margin.
+# Repair at both corners
+# Output hold is left to sign-off, because with both corners loaded a forwarded clock takes the slow corner's
+# latency against fast data. The hold margin covers extraction, which cost up to 0.24 ns on the long SRAM nets.
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
 
-# The moved link flops took their scan enable along, and repair_design leaves a net that case analysis holds
-# constant alone, so it runs with the test controls free, as at placement (run 21 found 3.1 ns of slew there)
+# repair_design runs with the test controls free, as at placement, because the moved link flops took their
+# scan enable along
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 detailed_route -output_drc $::env(STAGE_REPORT) -drc_report_iter_step 10 -verbose 1
 
-# Nets that still break an antenna rule get diodes in room that the fill cells give up, and are routed again
+# Remaining antenna violations get diodes where the fill cells were, and are routed again
 set round 0
 while {[check_antennas] && $round < 3} {
   remove_fillers

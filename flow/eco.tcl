@@ -1,8 +1,7 @@
-# Repair on the routed wires at one corner, in the mode of the stage's SDC: hold, or slew, capacitance and setup
+# Repair on the routed wires
 
-# Detailed routing runs some long nets well past their global-route estimate: weak gates then drive 150 to
-# 270 fF and miss setup by up to 0.85 ns, a few nets pass the slew and capacitance limits, and a scan path
-# lost 0.19 ns of hold. The cells are mended on extracted wires, and only the nets they touch are routed again.
+# Detailed routing runs some long nets well past their global-route estimate, so the cells are repaired on
+# extracted wires and only the nets they touch are routed again
 source flow/settings.tcl
 set corner $::env(ECO_CORNER)
 set kind $::env(ECO_REPAIR)
@@ -24,15 +23,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The wires carry sign-off's corner scaling of the extracted capacitance, 1.12 at the slow corner and 0.88 at the
-# fast one; the margins cover the rest of the step to sign-off
+# The extracted wires carry sign-off's capacitance scaling (1.12 at the slow corner, 0.88 at the fast one), and
+# the margins cover the rest of the step to sign-off
 set functional [expr {$mode eq "func"}]
 remove_fillers
 global_route -start_incremental
 
-# The repairs build their buffer trees from the global routes. Where an earlier repair left a net whose guides
-# no longer reach all its pins, they stop with RSZ-0074 (run 20); that repair then runs again on estimated wires,
-# and the extracted wires are read back for the next one.
+# A repair that stops with RSZ-0074 runs again on estimated wires, and the extracted wires are read back after
+# it. It stops where an earlier repair left a net whose route guides no longer reach all its pins.
 proc repair {args} {
   if {[catch {{*}$args} message]} {
     puts "Repair: '[join $args]' stopped ($message); again on estimated wires"
@@ -42,22 +40,21 @@ proc repair {args} {
   }
 }
 
-# The hold repair names its delay cells hold<N>. The scan modes keep a wider margin: run 23's scan-mode hold
-# read 0.009 ns worse at the typical corner than at the fast one, and run 27's 0.06 ns worse at the slow one.
+# The hold repair names its delay cells hold<N>. The scan modes keep a wider margin, because their hold has
+# read up to 0.06 ns worse at the typical and slow corners than at the fast one.
 set hold_cell_name {(^|/)hold[0-9]+$}
 if {$kind eq "hold"} {
   repair repair_timing -hold -hold_margin [expr {$functional ? 0.05 : 0.1}]
 } elseif {$kind eq "setup"} {
-  # The hold cells stay as they are for the setup repair: sized up, they serve the worst endpoint behind a
-  # shared string and give away scan-mode hold at every other one (run 26: -0.29 ns from spi_mosi to the SPI
-  # request address). The trim below takes them one at a time nearest the endpoint instead.
+  # Hold cells are dont_touch during the setup repair, because a shared string sized up for its worst endpoint
+  # gives away scan-mode hold at the others. The trim below swaps them one at a time instead.
   set hold_cells [lmap inst [$block getInsts] {expr {[regexp $::hold_cell_name [$inst getName]] ? $inst : [continue]}}]
   foreach inst $hold_cells {
     $inst setDoNotTouch 1
   }
   repair repair_design -slew_margin 15 -cap_margin 15
-  # Buffer removal is left out: its slack estimate crashed the second stage of run 31 (signal 11 in
-  # stitchTrees, after RSZ-0075 on a hold cell's net), a fault of this OpenROAD build
+  # Buffer removal is skipped, because its slack estimate crashes this OpenROAD build (signal 11 in
+  # stitchTrees, after RSZ-0075 on a hold cell's net)
   repair repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   foreach inst $hold_cells {
     $inst setDoNotTouch 0
@@ -68,12 +65,10 @@ if {$kind eq "hold"} {
   error "ECO: unknown repair $kind"
 }
 
-# Hold cells that the scan modes' repair put on a tester input's functional path stay where setup then misses.
-# The repair serves the tightest of the endpoints behind a shared string of them, and the others keep 0.35 to
-# 0.55 ns of scan-mode hold at the fast corner (run 24, link inputs into the capture flops and chain heads; run
-# 23: ten cells between spi_mosi and the SPI shift register). The repair here sees only the functional mode and
-# leaves them, so each path still short of the margin gets the hold cells nearest its endpoint swapped for
-# plain buffers, one at a time and at most three, which gives up about 0.2 ns of that hold each.
+# Hold-cell trim
+# Hold cells from the scan-mode repair can leave a tester input's functional path short of setup. Up to three
+# cells nearest the endpoint become plain buffers, each giving up about 0.2 ns of the 0.35 to 0.55 ns of
+# scan-mode hold that endpoints behind a shared string keep.
 proc trim_hold_cells {margin} {
   set swapped 0
   set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -116,10 +111,9 @@ if {$kind eq "setup"} {
   report_worst_slack -max
 }
 
-# repair_design rebuffers by its own estimate of the wires, which passes a few of the nets that the extraction
-# fails. Each such net gets a strong buffer beside its driver, which then drives only that buffer. At the slow
-# corner the nets are listed against the Liberty slew limit less 5%: run 23 left 2.73 ns on a net that passed
-# here on nominal wires.
+# repair_design judges the wires by its own estimate and passes a few nets that fail on extracted wires. Each
+# such net gets a strong buffer beside its driver, and at the slow corner the slew limit is lowered by 5% to
+# catch them.
 set violations [file join [file dirname $::env(STAGE_DB)] reports [file rootname [file tail $::env(STAGE_DB)]]_violations.rpt]
 if {$kind eq "setup"} {
   set_max_transition [expr {2.5074 * 0.95}] [current_design]
@@ -151,9 +145,8 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# The SRAMs' inputs have a limit of their own, well under the cells', which the SDC limit above does not
-# lower. They are held to the tightest one in their Liberty less 5% (run 25: 0.603 ns at sign-off on two
-# write-data pins against 0.595).
+# The SRAM inputs are held to 95% of the tightest max_transition in their Liberty, which lies well under the
+# cells' limit and is not lowered by the limit above
 if {$kind eq "setup"} {
   set sram_limit {}
   foreach lib $::env(ADDITIONAL_SLOW_LIBS) {

@@ -1,8 +1,7 @@
-# Extraction of the routed wires with the kit's rules, scaled by a capacitance factor
+# Routed-wire extraction
 
-# The kit's rules hold one process corner, and sign-off times the slow corner with the capacitance 12% up and the
-# fast one with it 12% down. The wires for each repair are scaled as its corner's are; an empty factor leaves
-# them as extracted.
+# The kit's rules hold one process corner, so the capacitance is scaled as sign-off scales it (12% up at the
+# slow corner, 12% down at the fast one). An empty factor leaves the wires as extracted.
 proc extract_wires {factor} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules

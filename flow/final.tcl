@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 global_connect
 check_placement
 
-# Signal ports: the bond pads reach from Metal2 to TopMetal2, and each port is pinned on their Metal5, so no
-# signal net rises above the signal layers
+# Each signal port is pinned on its bond pad's Metal5 alone, so that no signal net rises above the signal
+# layers. The bond pads reach from Metal2 to TopMetal2.
 set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
@@ -30,12 +30,11 @@ foreach bterm [$block getBTerms] {
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)
 
-# Netlist of the layout for the gate simulations and the power and IR checks; fill cells, I/O fill and
-# the bond pads carry no logic
+# Layout netlist without physical-only cells
 set physical_only [list {*}$io_filler_cells sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 bondpad_70x70]
 write_verilog -remove_cells $physical_only [file rootname $::env(STAGE_DEF)].v
 
-# Extraction drops the router's patches, so it follows the database and the DEF
+# Extraction comes after the database and DEF are written, because it drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_DEF)].spef
@@ -52,5 +51,5 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-# Picture of the chip, without the supply straps that would hide the cells
+# Chip image without supply nets
 save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(STAGE_IMAGE)

@@ -7,7 +7,7 @@ link_design andover_chip
 source flow/timing.tcl
 set block [ord::get_db_block]
 
-# Synthesized cells by unit, before the clean-up
+# Synthesized cells by unit
 set dbu [$block getDbUnitsPerMicron]
 set units {}
 set totals {logic 0 buffers 0 ties 0 flops 0 area 0.0}
@@ -88,7 +88,7 @@ initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]] \
   -site CoreSite
 
-# Signal tracks on the cells' grid; the top metals keep the platform's tracks for the grid
+# Signal tracks on the site grid. The top metals keep the platform's tracks for the power grid.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch $site_width -y_offset 0.0 -y_pitch $track_pitch_y
 }
@@ -99,9 +99,9 @@ $block setMinRoutingLayer [[[$db getTech] findLayer [lindex $signal_layers 0]] g
 $block setMaxRoutingLayer [[[$db getTech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
 
 # Scan swap
-# scan_replace crashes on this kit once the power grid exists, so it runs here. The chains are
-# stitched later; until then each flop shifts its own output, and its scan enable is scan_en AND
-# test_mode from a gate of its own, so the scan pins are timed like the stitched ones.
+# scan_replace runs before the power grid exists, because with the grid it crashes on this kit. Until the
+# chains are stitched, each flop shifts its own output and takes scan_en AND test_mode from one added gate,
+# so the scan pins are timed as they will be once stitched.
 scan_replace
 set scan_enable [odb::dbNet_create $block scan_enable]
 set scan_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_enable_gate]

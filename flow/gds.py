@@ -1,4 +1,4 @@
-# Stream the final DEF to GDS, with the kit's cells as instances under the design's top cell
+# DEF to GDS stream-out
 import pya
 
 tech = pya.Technology()
@@ -12,7 +12,8 @@ layout = pya.Layout()
 layout.read(in_def, options)
 top = layout.cell(design_name)
 
-# The DEF reader makes each cell from its LEF; the cells' own GDS replaces them. Vias stay.
+# The DEF reader builds each cell from its LEF, so those cells are cleared and read again from the kit's GDS.
+# Via cells are kept.
 placed = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):

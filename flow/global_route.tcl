@@ -7,9 +7,10 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Antenna diodes at the SRAMs. Their LEF has no antenna values, so neither the router nor the check can judge a
-# net that crosses their edge: one diode beside each driven input pin, and one beside each gate that an SRAM
-# output drives. Inputs held by tie cells need none.
+# SRAM antenna diodes
+# The SRAM LEF has no antenna values, so neither the router nor the check can judge a net that crosses the
+# macro edge. A diode goes beside each SRAM input pin not held by a tie cell and beside each gate that an SRAM
+# output drives.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set diode_master [$db findMaster sg13g2_antennanp]
@@ -59,7 +60,7 @@ global_connect
 detailed_placement
 check_placement
 
-# Metal2 carries most pin access, so it is kept emptiest; the router took under half the time so
+# Metal2 is kept emptiest because it carries most pin access. This also more than halved the routing time.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -72,9 +73,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed wires, which run longer than the placement estimate: slew and capacitance with a margin,
-# then setup and hold, each followed by legalizing and rerouting only what moved. The outputs' hold stays with
-# sign-off, as at the trees.
+# Repair on global-route wires
+# Output hold is left to sign-off, as at the clock tree stage.
 set_false_path -hold -to [get_ports {out0_data* out0_valid out1_data* out1_valid}]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
@@ -90,12 +90,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Antennas: diodes on the nets that break the ratio, with a margin, then rerouted
+# Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
 check_antennas
 
-# Fill before detailed routing, with plain fill cells: decap cells break Metal1 spacing (M1.b) on this kit
+# Plain fill cells only, because decap cells break Metal1 spacing (M1.b) on this kit
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect

@@ -1,11 +1,8 @@
-# Endpoint repair after the setup stages, sourced by the ECO stage at the slow corner in the functional mode:
-# a delay cell in front of each endpoint pin that still misses hold in some mode and corner, where functional
-# and BIST setup at that pin can afford it
+# Hold repair at single endpoints
 
-# The setup stages' trim swaps hold cells for buffers where a string of them is shared: in run 30 one swap met
-# functional setup into chain 7's head and gave away the scan-mode hold of link2_data[3]'s capture flop
-# (-0.077 ns at the slow corner). A cell on the endpoint's own pin delays that endpoint alone. ENDS_LIST holds
-# the lists of flow/hold_list.tcl, one line a pin: mode, corner, check, pin and slack.
+# Delay cells go in front of the endpoint's own pin, where they delay that endpoint alone, if functional and
+# BIST setup at the pin can afford them. The setup trim swaps hold cells that several endpoints share, and can
+# give away scan-mode hold at another endpoint.
 set hold_margin {func 0.05 bist 0.05 shift 0.1 capture 0.1}
 # Least delay of sg13g2_dlygate4sd3_1 in each corner's Liberty tables (0.538 and 0.240 ns), less 8%
 set cell_delay {slow 0.5 fast 0.22}
@@ -57,7 +54,7 @@ foreach name [lsort [dict keys $cells_needed]] {
     puts "Ends: $name needs $cells delay cells; $most_cells added"
     set cells $most_cells
   }
-  # The functional slack is timed here before and after; the BIST mode's comes from its list, less the same loss
+  # Functional setup is timed before and after. BIST setup comes from its list, less the same loss.
   set setup_before [pin_setup_slack $pin]
   set iterm [sta::sta_to_db_pin $pin]
   set original [$iterm getNet]

@@ -1,8 +1,6 @@
-# Endpoints near their hold or setup limit at one corner and mode, on the routed and extracted wires, for the
-# endpoint repair that follows the setup stages
+# Endpoints near their hold or setup limit
 
-# Each corner and mode is timed in a session of its own with only its corner's views loaded, as sign-off does.
-# The file holds one line an endpoint pin: the pin and its worst slack.
+# Each corner and mode is timed in a separate OpenROAD process with only its corner's views, as at sign-off
 source flow/settings.tcl
 set corner $::env(LIST_CORNER)
 source flow/corner_views.tcl

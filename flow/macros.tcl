@@ -9,7 +9,7 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
-# SRAMs by master; sorted by name, the two of one line FIFO are neighbours
+# SRAMs, sorted by name so that the two of each line FIFO are neighbours
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -21,7 +21,7 @@ if {[llength $srams] != 8} {
   error "Macros: [llength $srams] instances of $sram_master, expected 8"
 }
 
-# The link of each pair is the number that tells the four line FIFO paths apart
+# Link number of each pair
 set pairs {}
 foreach {first second} $srams {
   set length 0
@@ -44,7 +44,7 @@ if {[dict size $link_of] != 4} {
   error "Macros: no number in the SRAM paths tells links 0 to 3 apart: $srams"
 }
 
-# Which edge carries the signal pins
+# Edge of the SRAM signal pins
 set master [[ord::get_db] findMaster $sram_master]
 set pin_y 0.0
 set pin_count 0
@@ -60,7 +60,7 @@ set lower_orient [expr {$pins_below ? "MX" : "R0"}]
 set height [expr {double([$master getHeight]) / $dbu}]
 puts "Macros: signal pins on the [expr {$pins_below ? {bottom} : {top}}] edge, upper macro $upper_orient, lower $lower_orient"
 
-# Pair positions; a lower pair starts at the bottom line, an upper pair ends at the top line
+# Pair positions
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -79,7 +79,7 @@ dict for {link pair} $macro_pairs {
   puts "Macros: link $link, $upper $upper_orient above $lower $lower_orient"
 }
 
-# Legality: inside the core, on the grid, apart from each other by at least the halos
+# Macro legality checks
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set boxes {}
 foreach name $srams {

@@ -5,7 +5,7 @@ source flow/views.tcl
 read_db $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 
-# Supply pins of the ring; the pads abut, so each ring net is one chain around the die
+# Pad ring supply pins
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power

@@ -28,7 +28,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width 3.0 -pitch 75.6 -offset 1
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
-# SRAM grid: their supplies are upright Metal4 stripes, which the core grid never reaches
+# The SRAMs get a grid of their own, because the core grid never reaches their vertical Metal4 supply stripes
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
@@ -36,10 +36,10 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Pad straps. The ring's own pad connection leaves only narrow stubs into the supply rails of the pad ring,
-# and not at every supply pad. Every core supply pad therefore gets a strap from its own pin on the inner
-# edge of the pad straight into its ring. The strap crosses the other net's ring or pad rail on the other
-# top layer, and keeps 5 um from the other net's shapes on its own layer.
+# Pad straps
+# Every core supply pad gets a strap from its inner pin straight into its ring, because the ring's own pad
+# connection leaves only narrow stubs and misses some pads. A strap crosses the other net on the other top
+# layer and keeps 5 um from it on its own layer.
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set tech [ord::get_db_tech]
@@ -61,7 +61,7 @@ proc shapes_of {net_name layer_name} {
   return $boxes
 }
 
-# A pin's shapes on one layer, placed: the pads stand in R0, MX, R90 or MXR90
+# Placed pin shapes on one layer, for pads in R0, MX, R90 or MXR90
 proc pin_shapes {inst pin_name layer_name} {
   set box [$inst getBBox]
   set orient [$inst getOrient]
@@ -160,10 +160,9 @@ foreach inst [$block getInsts] {
   set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
   set upright [expr {$side in {south north}}]
 
-  # The ring runs on TopMetal2 along the north and south sides and on TopMetal1 along the others. The
-  # strap runs across the side, on the layer of the pad's inner pin where that reaches the ring without
-  # crossing the other net on the same layer: VDD's TopMetal2 pin everywhere, and VSS's TopMetal1 pin
-  # on the north and south sides, where the VSS ring is the inner one.
+  # The ring runs on TopMetal2 along the north and south sides and on TopMetal1 along the others. A strap
+  # stays on its pin's layer where that reaches the ring without crossing the other net, which holds for VDD
+  # (TopMetal2) everywhere and for VSS (TopMetal1) on the north and south sides, where its ring is the inner one.
   set ring_layer [expr {$upright ? "TopMetal2" : "TopMetal1"}]
   set strap_layer [expr {$upright && $net_name eq "VSS" ? "TopMetal1" : "TopMetal2"}]
   set pin_layer [expr {$net_name eq "VSS" ? "TopMetal1" : "TopMetal2"}]
@@ -172,7 +171,7 @@ foreach inst [$block getInsts] {
     error "Pad straps: [$inst getName] has no $pin_name pin on $pin_layer"
   }
 
-  # The ring side of this net beside the pad
+  # Nearest ring side of this net
   set ring {}
   foreach shape [shapes_of $net_name $ring_layer] {
     lassign $shape x0 y0 x1 y1 type
@@ -192,7 +191,7 @@ foreach inst [$block getInsts] {
   }
   lassign $ring ring_x0 ring_y0 ring_x1 ring_y1
 
-  # Depth of the strap: from the inner pin to the far edge of the ring
+  # Strap from the inner pin to the ring's far edge
   lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
   switch $side {
     west { set depth [list $pin_x0 $ring_x1] }
@@ -202,8 +201,8 @@ foreach inst [$block getInsts] {
   }
   lassign $depth depth_lo depth_hi
 
-  # Extent along the side: the pin less 5 um at each end, clear of the other net on the strap's layer, and
-  # 10 um inside the ring's ends, where the ring's corner of the same net would leave a notch (TM2.b)
+  # Extent along the side. The strap keeps 10 um inside the ring's ends, where the ring's corner would
+  # otherwise leave a notch (TM2.b).
   if {$upright} {
     set free [list [list [expr {max($pin_x0 + 5 * $dbu, $ring_x0 + 10 * $dbu)}] \
       [expr {min($pin_x1 - 5 * $dbu, $ring_x1 - 10 * $dbu)}]]]
@@ -257,10 +256,8 @@ foreach inst [$block getInsts] {
   }
   lassign $span room_lo room_hi
 
-  # Top-metal shapes wider than 30 um need slits (Slt.c), and wide lines that run side by side for more than
-  # 50 um need 5 um between them (TM2.bR), so the strap is 28 um wide. The ring's own pad stubs of the same net,
-  # which run beside it from pad to ring, lie either wholly under it or 5 um clear of it, since merged at its side
-  # they would pass 30 um. The core stripes only touch the ring and do not count.
+  # The strap is 28 um wide, because top-metal shapes over 30 um need slits (Slt.c). Pad stubs of the same net
+  # that run beside it must lie wholly under it or 5 um clear (TM2.bR), since merged with it they would pass 30 um.
   set strap_width [expr {min(round(28.0 * $dbu), $room_hi - $room_lo)}]
   set stubs {}
   foreach shape [shapes_of $net_name $strap_layer] {
@@ -312,8 +309,7 @@ foreach inst [$block getInsts] {
   incr strapped
 }
 
-# Each core supply pad's own pin, queried on the top layers: the width of its net's special wiring that
-# lands on it, and the vias to wiring above or below it
+# Wiring and vias on each core supply pin
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $supply_pads $master]} {
@@ -360,7 +356,7 @@ if {$strapped != 10} {
   error "Pad straps: $strapped core supply pads strapped, expected five a rail"
 }
 
-# Every supply pin of a cell, SRAM or pad is on its net
+# Unconnected supply pins
 set open {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

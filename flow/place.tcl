@@ -7,14 +7,14 @@ source flow/timing.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The nets between pads and bond pins carry the board load; no buffer belongs on them
+# No buffers on the nets between pads and bond pins, which carry the board load
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL"} {
     set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
 }
 
-# Timing-driven placement adds about a minute; PLACE_TIMING_DRIVEN = 0 leaves it out
+# Timing-driven placement takes about a minute more, and PLACE_TIMING_DRIVEN = 0 leaves it out
 set place_options {}
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend place_options -timing_driven
@@ -22,21 +22,21 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 global_placement -density $place_density {*}$place_options
 estimate_parasitics -placement
 
-# repair_design leaves a net that case analysis holds constant alone, so the scan enable, which reaches
-# every flop, is repaired with the test controls free and then held low again as in the func mode
+# The test controls are freed for repair_design, because it skips nets that case analysis holds constant
+# and would leave the scan enable, which reaches every flop, unbuffered
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# A repair buffer left over a macro or a blocked gap may lie a macro's height from the nearest free row
+# Large displacement limit, because a repair buffer left over a macro or a blocked gap may lie a macro's
+# height from the nearest free row
 detailed_placement -max_displacement {600 600}
 check_placement
 estimate_parasitics -placement
 check_constraints Placement
 
-# Setup slack at the slow corner for every endpoint, grouped by capturing clock, inside the chip and at
-# the ports. Clocks are still ideal, so the forwarded output clocks lack their pad delay here and the
-# port groups are only a first look; the internal groups are the milestone's figure.
+# Setup report by capturing clock
+# With ideal clocks the forwarded output clocks lack their pad delay, so the port groups are only a rough guide.
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
     -sort_by_slack] {
@@ -93,11 +93,10 @@ report_worst_slack -max
 report_tns
 report_design_area
 
-# The netlist clean-up gives every tied pin a tie cell of its own: 3,900 of them, 28,000 um2 in run 30, most
-# on the reset pins of flops without a reset and on the SRAMs' mask and delay pins. Loads that the placement
-# puts in one 30 um square share a tie, up to the Liberty fanout limit of 8. Pad pins keep their own. The
-# edits go past the timing graph, on which repair_design then stopped (signal 11), so they come after the last
-# timing command of the stage, and the later stages read the netlist afresh.
+# Tie sharing
+# The netlist clean-up leaves one tie cell for every tied pin (about 3,900 cells and 28,000 um2), so loads in
+# one 30 um square share a tie, up to the Liberty fanout limit of 8. Pad pins keep their own. These edits bypass
+# the timing graph, which made repair_design crash (signal 11), so they come after the last timing command.
 proc tie_output {inst} {
   return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
 }
@@ -154,5 +153,5 @@ proc share_ties {bin fanout} {
 puts "Ties: [share_ties 30 8] tie cells removed, their loads moved to a neighbour's tie"
 write_db $::env(STAGE_DB)
 
-# Picture of the placed chip, without the supply straps that would hide the cells
+# Placement image without supply nets
 save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(STAGE_IMAGE)

@@ -30,8 +30,8 @@ proc pad_net {name} {
   error "Scan: u_pad_$name has no core-side net"
 }
 
-# Tree of a clock pin: back through buffers, inverters and gates to the core_clk pad or to the clock mux
-# of link_clk or spi_sclk. The result is {tree inverted}.
+# Tree of a clock net and whether it is inverted, traced back through buffers, inverters and gates to the
+# core_clk pad or the link_clk or spi_sclk mux
 proc clock_root {net} {
   global roots
   set key [$net getName]
@@ -128,7 +128,7 @@ proc shares {count parts} {
   return $result
 }
 
-# A piece runs from the end nearer to a point, or towards it
+# Piece turned to start at the end nearer a point
 proc orient_from {piece point} {
   if {[llength $piece] > 1 && [distance [center [lindex $piece end]] $point] < [distance [center [lindex $piece 0]] $point]} {
     return [lreverse $piece]
@@ -150,9 +150,8 @@ proc last_not_first_stage {piece} {
   return $piece
 }
 
-# In test mode the receivers' flops clock with the link capture flops. The FIFO write side sits behind
-# further gates, up to 1 ns later at the slow corner, and the ungated link flops beside the mux 2 ns earlier,
-# so neither starts or ends a chain.
+# Chains start and end on receiver flops, which clock with the link capture flops in test mode. The FIFO
+# write side clocks up to 1 ns later at the slow corner and the ungated link flops 2 ns earlier.
 proc chain_end {inst} {
   set name [$inst getName]
   expr {[regexp {g_link\\?\[[0-3]\\?\]\.u_rx/} $name] && ![string match *u_reg_port* $name]
@@ -188,8 +187,8 @@ if {[dict exists $falling core_clk]} {
   error "Scan: falling-edge flops on the core_clk tree: [lrange [dict get $falling core_clk] 0 4]"
 }
 
-# Link flops go to the chains that enter beside their pads: links 0 and 1 to chains 0 to 3, links 2 and 3
-# to chains 4 to 7. Link-domain flops outside a link's units go to the nearer group.
+# Link flops join the chains that enter beside their pads, links 0 and 1 on chains 0 to 3 and links 2 and 3
+# on chains 4 to 7. Other link_clk flops join the nearer group.
 set link_groups {west {} south {}}
 set group_points {}
 foreach {group pad} {west link0_data_0 south link2_data_0} {
@@ -205,7 +204,7 @@ foreach inst [concat [dict get $trees link_clk] [members $falling link_clk]] {
   dict lappend link_groups $group $inst
 }
 
-# Chain lengths: equal within one flop. The spi_sclk tree joins chain 0.
+# Chain lengths equal within one flop, with the spi_sclk tree on chain 0
 set chains 8
 set lengths [shares $total $chains]
 set link_pieces {}
@@ -225,7 +224,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend core_sizes $size
 }
 
-# core_clk flops: the upper part, by height, for the chains that leave on out0, the lower for out1
+# Upper core_clk flops for the out0 chains, lower ones for out1
 set core_flops [lsort -command {apply {{a b} {
   expr {[lindex [center $b] 1] - [lindex [center $a] 1]}
 }}} [dict get $trees core_clk]]
@@ -234,11 +233,10 @@ set core_pieces [concat \
   [cut [by_curve [lrange $core_flops 0 [expr {$upper_count - 1}]]] [lrange $core_sizes 0 3]] \
   [cut [by_curve [lrange $core_flops $upper_count end]] [lrange $core_sizes 4 7]]]
 
-# Chain order: falling-edge flops first, then the link_clk flops from the scan input onwards, the core_clk
-# flops, and one link_clk flop last. Chain 0 takes the spi_sclk flops in the middle of its core_clk flops, so in
-# operation every scan path between trees is a bounded core crossing. The flops at both ends of a chain are
-# port registers in test mode, where the link trees hang behind their muxes, about 3 ns after the core_clk
-# flops at the slow corner, so a receiver flop at each end keeps them with the link capture flops.
+# Chain order: falling-edge flops, link_clk flops from the scan input, core_clk flops and one last link_clk
+# flop. Chain 0 has its spi_sclk flops in the middle of its core_clk flops, so that every scan path between
+# trees is a bounded core crossing in operation. A receiver flop at each end keeps the chain's port registers
+# with the link capture flops, which clock about 3 ns after the core_clk flops in test mode.
 set scan_ins {}
 set scan_outs {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -277,9 +275,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order($chain) [lmap segment $segments {expr {[llength [lindex $segment 1]] ? $segment : [continue]}}]
 }
 
-# Stitching. A chain that changes tree passes a lockup latch, open while the launching flop's clock is low,
-# so the later tree still captures the old bit. Into a falling-edge flop from a rising-edge one the half
-# period already gives that margin, and a latch there would race the capture, so none is added.
+# Stitching
+# A lockup latch, open while the launching clock is low, goes wherever a chain changes tree. None goes between
+# flops of opposite edges, where the half period gives the margin and a latch would race the capture.
 set test_mode [pad_net test_mode]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
@@ -291,8 +289,8 @@ proc place_beside {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-# A mux between an output pad and its functional net, which test_mode switches to the test net (connected later
-# when empty), placed in the core as near the pad as the core allows. Returns the mux and its point.
+# Test-mode mux ahead of an output pad, placed in the core near the pad. An empty test net is connected
+# later. Returns the mux and its point.
 proc pad_test_mux {pad name output test_net} {
   global block mux_master test_mode
   set functional [[$pad findITerm c2p] getNet]
@@ -355,7 +353,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_tree $tree
   }
 
-  # Scan output: a mux ahead of the output pad, selected by test_mode
+  # Scan output mux
   pad_test_mux [$block findInst u_pad_[lindex $scan_outs $chain]] scan_out_mux_$chain scan_out_$chain $previous
   lappend report_rows [list $chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $length $first [[lindex $flops end] getName] $listing]
 }
@@ -380,7 +378,7 @@ if {$held != 10} {
   error "Scan: $held output pads held low in test mode, not 10"
 }
 
-# Balance
+# Chain balance
 set shortest [::tcl::mathfunc::min {*}[lmap row $report_rows {lindex $row 3}]]
 set longest [::tcl::mathfunc::max {*}[lmap row $report_rows {lindex $row 3}]]
 if {$longest > 1.05 * $shortest} {
@@ -407,7 +405,7 @@ foreach row $report_rows {
 }
 close $report
 
-# New cells onto rows and supplies, new scan wires buffered
+# Legalize and buffer the new cells
 global_connect
 detailed_placement -max_displacement {300 60}
 check_placement

@@ -1,4 +1,4 @@
-# Floorplan, routing and scan targets shared by the stages and the floorplan check
+# Settings shared by the stages
 
 # Die and core
 set die_side 3100.0
@@ -7,8 +7,8 @@ set site_width 0.48
 set row_height 3.78
 set track_pitch_y 0.42
 
-# Growth of the synthesized cell area up to routing: the scan swap is counted per flop from its scan
-# twin, and the clock trees, hold buffers and repair add about a fifth
+# Cell area that the clock trees, hold buffers and repair add up to routing. The scan swap is counted
+# separately, flop by flop.
 set repair_growth 0.20
 
 # Macros, in core coordinates
@@ -39,9 +39,9 @@ set ring_offset 2.0
 # Placement density in the free areas
 set place_density 0.60
 
-# Longest signal wire between buffers. The estimate gives 0.17 fF/um, so 1,000 um and eight pins come to
-# about 215 fF against the Liberty limit of 300 fF, which leaves 30% for routed detours; run 17 found
-# 315 fF to 413 fF on nets up to 2 mm long. Wire resistance adds about 0.2 ns of slew at that length.
+# Longest signal wire between buffers
+# At 0.17 fF/um, 1,000 um and eight pins come to about 215 fF, which leaves 30% of the 300 fF Liberty limit
+# for routed detours. Wire resistance adds about 0.2 ns of slew at that length.
 set max_wire_length 1000
 
 # Signal routing

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # In test mode the link_clk and spi_sclk trees hang behind their muxes, later than the core_clk flops that feed
-# them; setup has the whole test period
+# them. Setup has the whole test period to spare.
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

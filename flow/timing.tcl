@@ -1,4 +1,4 @@
-# Mode constraints and wire parasitics for the stages that time the design
+# Mode constraints and wire RC
 
 # A name in the SDC that matches nothing stops the stage
 utl::teeStringBegin
@@ -12,8 +12,8 @@ foreach line [split $sdc_messages "\n"] {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Unclocked registers, unconstrained endpoints, loops and stray generated clocks stop it too. The
-# forwarded clocks' ports are clock sources and need no output delay.
+# Unclocked registers, unconstrained endpoints, loops and stray generated clocks also stop the stage. The
+# forwarded clocks' ports are clock sources, so they are left out of the check.
 proc check_constraints {stage} {
   set sources {}
   foreach clock [all_clocks] {
