@@ -1730,6 +1730,118 @@ def stopped_resets():
     return sc
 
 
+def _alignment_at(tx, record):
+    alignment = tx.alignment
+    for at, value in sorted(tx.realignments):
+        if at <= record:
+            alignment = value
+    return alignment
+
+
+def _start_record(sc, link, packet):
+    """The link cycle in which the write side sees the packet's start: 16 cycles after the record of the header's
+    last byte, or 15 when the stream sits on the record boundaries."""
+    return packet.last_record + 16 - int(_alignment_at(sc.tx[link], packet.first_record) == 0)
+
+
+def start_resets():
+    sc = Scenario("start_resets", 19)
+    sc.start()
+    standard_routes(sc)
+    begin = max(sc.cursor + 300, 3000)
+
+    # Resets that reach the write side in the cycle after a packet's start, each after a line has moved the
+    # committed pointer away from zero. The datapath reset comes first, while every link keeps its first bit
+    # alignment, so the short packets of all four links can be placed to start in the same cycle.
+    spacing = LOCK_RECORDS + 2400
+    anchors = [begin + spacing * number for number in range(8)]
+    starts = []
+    for number, anchor in enumerate(anchors[:5]):
+        links = range(4) if number == 0 else [number - 1]
+        for link in range(4):
+            sc.idle_until(link, anchor + 23 * link)
+            sc.line(link, link, 160, note="moves the committed pointer")
+            sc.tx[link].idle(64)
+        target = anchor + 800
+        heads = {}
+        for link in links:
+            late = int(sc.tx[link].alignment == 0) if number == 0 else 0
+            heads[link] = _packet_at(sc, link, target + late, lambda gap, link=link: sc.short(
+                link, link, 0x0B, 0x0A00 + 0x10 * number + link, gap=gap, note="starts as the reset arrives"))
+        # lines on every link through the hold, its release and the lock that follows
+        for link in range(4):
+            sc.tx[link].idle(8)
+            while sc.record_estimate(link, len(sc.tx[link].data)) < anchors[number + 1] - 600:
+                sc.line(link, link, 160, gap=200, note="through and after the reset")
+        starts.append(heads)
+
+    # a line of every link, the lines of links 0 and 1 held in their FIFOs by the disabled output 0 when link_clk
+    # stops, and lines again once it runs
+    for link in range(4):
+        sc.idle_until(link, anchors[5] + 23 * link)
+        sc.line(link, link, 160, note="held in the FIFO at the reset" if link < 2 else "before the reset")
+        sc.idle_until(link, anchors[6] + 23 * link)
+        sc.line(link, link, 160, note="after the reset")
+        sc.short(link, link, 0x0B, 0x0B00 + link, note="after the reset")
+        sc.idle_until(link, anchors[7])
+    sc.render()
+
+    # the write hold reaches the write sides 322 link cycles after the frame starts
+    heads = starts[0]
+    start = _start_record(sc, 0, heads[0])
+    assert all(_start_record(sc, link, packet) == start for link, packet in heads.items()), "starts apart"
+    edge = start + 1 - 322
+    sc.wait_edge(0, edge, f"link 0 at record {edge}")
+    sc.cursor = edge
+    sc.write(RESET_CONTROL, 0x100, "datapath reset, in the cycle after every link's packet start")
+    sc.poll(RESET_STATUS, 0x10F, 0x10F, 20, "datapath held, every FIFO empty")
+    sc.write(RESET_CONTROL, 0, "datapath reset released")
+    sc.window(range(4), edge - 100, sc.cursor + 100, "dp")
+    for link in range(4):
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW after the datapath reset")
+
+    # each link reset alone; the hold reaches the write side 321 link cycles after the frame starts
+    for number, heads in enumerate(starts[1:]):
+        link, packet = next(iter(heads.items()))
+        edge = _start_record(sc, link, packet) + 1 - 321
+        assert sc.cursor + 100 < edge, "rounds overlap"
+        sc.wait_edge(link, edge, f"link {link} at record {edge}")
+        sc.cursor = edge
+        sc.write(RESET_CONTROL, 1 << link, f"link {link} reset, in the cycle after its packet start")
+        sc.poll(RESET_STATUS, 1 << link, 0x10F, 20, f"link {link} held, its FIFO empty")
+        sc.wait_ns(2000, f"link {link} quiet, its root gate closed")
+        sc.write(RESET_CONTROL, 0, f"link {link} reset released")
+        release = sc.cursor + 100
+        sc.window([link], edge - 100, release + LOCK_RECORDS + 300, "link")
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW after its reset")
+        assert release + LOCK_RECORDS + 300 < anchors[number + 2] - 100, "no lock before the next round"
+
+    # The datapath reset set and cleared while link_clk is stopped and two FIFOs hold a committed line. The write
+    # sides never see the hold, so the read sides must step over the line up to the committed pointers, and no
+    # further, for the pointer pairs to agree once link_clk runs again.
+    sc.wait_pos(0, anchors[5] - 200, "the lines before have left")
+    sc.out_enable(2, "output 0 disabled, so links 0 and 1 keep their next line")
+    stop = anchors[5] + 1000
+    sc.wait_edge(0, stop)
+    sc.link_clock(False)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset, link_clk stopped")
+    sc.read(RESET_CONTROL, 0x100)
+    sc.write(RESET_CONTROL, 0, "datapath reset released, link_clk still stopped")
+    sc.out_enable(3, "output 0 enabled")
+    sc.link_clock(True, 2420, "link_clk starts as the next request leaves")
+    sc.read(link_register(1, "LINK_STATUS"), 1, 3, "link 1 locked and in sync, read as link_clk starts")
+    sc.window(range(4), anchors[5], stop + 100, "dp")
+    for link in range(4):
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW after the stopped reset")
+
+    sc.drain()
+    for link in range(4):
+        sc.counters(link, ("BLOCKS_UNCORRECTABLE", "HDR_UNCORRECTABLE", "PKT_OVERFLOW"))
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+    sc.end()
+    return sc
+
+
 def stopped_edges():
     sc = Scenario("stopped_edges", 18)
     sc.start()
@@ -2311,12 +2423,13 @@ SCENARIOS = {
     "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
     "mbist": mbist, "counters": counters, "scheduler": scheduler, "held_pins": held_pins, "reset_edges": reset_edges,
     "context_enables": context_enables, "clock_stops": clock_stops, "stopped_resets": stopped_resets,
-    "stopped_edges": stopped_edges,
+    "stopped_edges": stopped_edges, "start_resets": start_resets,
 }
 
 # cases that run on in another case's bench run, after it
 HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets", "reset_edges": "held_pins",
-         "context_enables": "contexts", "clock_stops": "spi", "stopped_edges": "reset_edges"}
+         "context_enables": "contexts", "clock_stops": "spi", "stopped_edges": "reset_edges",
+         "start_resets": "stopped_resets"}
 
 
 def summary(scenario, outputs):
