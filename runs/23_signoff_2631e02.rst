@@ -1,5 +1,7 @@
-Run 23: release, make signoff from a clean checkout of 2631e02
-==============================================================
+Run 23: make signoff from a clean checkout of 2631e02
+=====================================================
+
+This build failed sign-off, so it is not a release.
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 2631e02, with an empty home and an empty build folder,
 on the pinned eight threads: synthesis to GDS in 41 minutes, then sign-off in all four modes at three corners, the

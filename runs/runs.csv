@@ -1,5 +1,4 @@
 run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2),place WNS/TNS (ns),trees WNS/TNS (ns),global route WNS/TNS (ns),detailed route WNS/TNS (ns),ECO WNS/TNS (ns)
-00_trial_placement,2026-12-20,d92ee97+,3_place,-0.223,-0.573,,,,,,,,,
 00_placed_bist_compare,2026-12-20,d60549f,3_place,0.626,0.000,,,,2990071,,,,,
 01_scan_by_location,2026-12-20,17facd5+,3_scan,,,,,,,,,,,
 02_cts_forwarded_hold,2026-12-20,17facd5+,4_cts,-0.90,-2.42,-0.05,,,,,,,,
@@ -11,7 +10,6 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 12_placed_four_contexts,2026-12-20,f89df2d,3_place,1.530,0.000,,,,2878685,,,,,
 07_second_layout,2026-12-20,2d49bc7+,sign-off (timing and layout checks),-0.235,-0.585,-0.377,0,,3143208,,,,,
 10_idle_power,2026-12-20,f89df2d and after,synth,,,,,,,,,,,
-13_ci_097480d,2026-12-20,097480d,3_place,1.533,0.000,,,,2880456,,,,,
 08_third_layout,2026-12-20,da7a7a6,GDS,-0.865,,-3.56,0,0,,,,,,
 14_layout_current_rtl,2026-12-20,6c33f46 (RTL 097480d),sign-off,0.248,0.000,-0.049,0,5,3013789,,,,,
 15_clock_and_repair_stages,2026-12-20,197af0b+,sign-off (timing checks),0.225,0.000,-0.073,0,,,,,,,
@@ -22,7 +20,7 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 20_link_root_and_spi_pads,2026-12-20,e12cd2c,layout,0.026,0.000,,0,,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
 21_release_e12cd2c,2026-12-20,e12cd2c,sign-off,-0.391,-0.424,,0,10,,-0.06/-0.79,-1.49/-85.38,-0.50/-0.50,-1.68/-28.40,0.03/0.00
 22_release_aa95802,2026-12-20,aa95802,sign-off (stopped in DRC),-0.038,-0.038,-0.085,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
-23_release_2631e02,2026-12-20,2631e02,sign-off,-0.038,-0.038,-0.085,0,0,3040679,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
+23_signoff_2631e02,2026-12-20,2631e02,sign-off,-0.038,-0.038,-0.085,0,0,3040679,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.02/0.00
 24_routed_scan_hold,2026-12-20,5ef92bf,sign-off timing,-0.277,-0.520,0.095,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.16/0.00
 25_setup_last,2026-12-20,5ef92bf+,sign-off timing,0.151,0.000,0.007,0,,,-0.05/-0.59,-1.49/-25.52,0.08/0.00,-0.55/-1.52,0.16/0.00
 26_test_mode_port_registers,2026-12-20,5ef92bf+,sign-off timing,-0.289,-1.048,-0.423,0,,,-0.05/-0.59,-1.50/-26.75,,,0.17/0.00
