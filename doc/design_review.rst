@@ -37,7 +37,9 @@ rows CR-1 to CR-6.
      - serious
      - No reset clears one side of a pointer pair alone. The read side flushes, clears and acknowledges before the
        write side leaves reset.
-     - bench ``resets``: each reset alone in mid-line, no line repeated or corrupted, first access after release
+     - bench ``resets``: each reset alone in mid-line, no line repeated or corrupted, first access after release;
+       bench ``stopped_resets``, its ``start_resets`` part: each reset alone reaching the write side in the cycle
+       after a packet's start, and the datapath reset with ``link_clk`` stopped while two FIFOs hold a line
    * - DR-5
      - A BIST start during traffic overwrote queued lines, and ``A_BIST_EN`` switched a live macro clock.
      - serious
