@@ -75,7 +75,7 @@ $(CHECKS)/power/window/%.vcd: $(CHECKS)/power/dump/%.vcd scripts/power/vcd_windo
 	python3 scripts/power/vcd_window.py $< $@ --markers $(CHECKS)/power/dump/$*.log
 
 $(CHECKS)/power/%.json: $(CHECKS)/power/window/%.vcd $(CHECKS)/netlist.sha256 $(CHECKS)/spef.sha256 \
-    scripts/power/power.tcl $(SDC_FILES)
+    scripts/power/power.tcl scripts/power/read_activity.tcl $(SDC_FILES)
 	POWER_LIBS="$(TYP_LIB_FILES)" POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF="$(CHECK_SPEF)" \
 	  POWER_SDC=constraints/func.sdc POWER_VCD=$< POWER_SCOPE=dump_top/u_tb/dut POWER_REPORT=$@ \
 	  sta -no_init -exit scripts/power/power.tcl > $(CHECKS)/power/$*.power.log 2>&1 \

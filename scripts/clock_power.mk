@@ -6,7 +6,7 @@ CLOCK_POWER_WORKLOADS := idle partial_load full_load
 .PHONY: clock-power
 
 $(CHECKS)/power/%.clock.rpt: $(CHECKS)/power/window/%.vcd $(CHECKS)/ir/db.sha256 $(CHECKS)/spef.sha256 \
-    scripts/power/clock_power.tcl $(SDC_FILES)
+    scripts/power/clock_power.tcl scripts/power/read_activity.tcl $(SDC_FILES)
 	CLOCK_POWER_DB=$(CHECK_DB) CLOCK_POWER_LIBS="$(TYP_LIB_FILES)" CLOCK_POWER_SDC=constraints/func.sdc \
 	  CLOCK_POWER_SPEF="$(CHECK_SPEF)" CLOCK_POWER_VCD=$< CLOCK_POWER_SCOPE=dump_top/u_tb/dut CLOCK_POWER_REPORT=$@ \
 	  openroad -no_init -threads 2 -exit scripts/power/clock_power.tcl > $(@D)/$*.clock.log 2>&1 \

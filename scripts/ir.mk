@@ -36,7 +36,7 @@ $(CHECKS)/ir/db.sha256: FORCE
 
 # Instance powers from each window, read against the database
 $(CHECKS)/ir/%.power: $(CHECKS)/power/window/%.vcd $(CHECKS)/ir/db.sha256 $(CHECKS)/spef.sha256 \
-    scripts/ir/instance_power.tcl $(SDC_FILES)
+    scripts/ir/instance_power.tcl scripts/power/read_activity.tcl $(SDC_FILES)
 	IR_DB=$(CHECK_DB) IR_LIBS="$(TYP_LIB_FILES)" IR_SDC=constraints/func.sdc IR_SPEF="$(CHECK_SPEF)" \
 	  IR_VCD=$< IR_SCOPE=dump_top/u_tb/dut IR_POWER=$@ /usr/bin/time -f "$*.power: %e s, %M kB" \
 	  openroad -no_init -threads $(IR_THREADS) -exit scripts/ir/instance_power.tcl > $(@D)/$*.power.log 2>&1 \

@@ -1,47 +1,8 @@
 # Power of every instance on the core rails, from a bench activity window read against the layout database
 
-foreach name {IR_DB IR_LIBS IR_SDC IR_VCD IR_SCOPE IR_POWER} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "Error: $name is not set"
-    exit 1
-  }
-}
-foreach path [concat $::env(IR_DB) $::env(IR_LIBS) $::env(IR_SDC) $::env(IR_VCD)] {
-  if {![file readable $path]} {
-    puts "Error: cannot read $path"
-    exit 1
-  }
-}
-
-read_db $::env(IR_DB)
-foreach lib $::env(IR_LIBS) {
-  read_liberty $lib
-}
-read_sdc $::env(IR_SDC)
+source scripts/power/read_activity.tcl
+read_activity IR DB IR_POWER
 set block [ord::get_db_block]
-
-# Without a SPEF the wire loads are zero, as in the power check on the synthesized netlist
-if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
-  read_spef $::env(IR_SPEF)
-  puts "Parasitics: $::env(IR_SPEF)"
-} else {
-  puts "Parasitics: none, pin loads only"
-}
-
-# Activity
-read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
-with_output_to_variable annotation {report_activity_annotation}
-puts $annotation
-if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
-  puts "Error: cannot read the activity annotation report"
-  exit 1
-}
-set coverage [expr {double($annotated) / max(1, $annotated + $missing)}]
-puts [format "Activity from the dump on %.1f%% of the pins" [expr {100 * $coverage}]]
-if {$coverage < 0.95} {
-  puts "Error: the activity file covers too few pins of the database; check the scope and the netlist"
-  exit 1
-}
 
 # Instance powers. An output pad draws its power from IOVDD: it charges the board load, and the
 # Liberty gives its vdd pins well under 1% of its internal energy. OpenSTA sums a cell's power over

@@ -52,20 +52,22 @@ def main():
     parser.add_argument("--summary", help="also write the table here")
     args = parser.parse_args()
 
-    lines = [f"{'workload':<24}{'rail':<6}{'power mW':>10}{'worst mV':>10}{'of supply':>11}{'average mV':>12}"
+    rows = [(f"{result['workload']} x{result['scale']:g}", rail, result)
+            for path in args.results for rail, result in read_result(path).items()]
+    # The first column fits the longest workload name, with two spaces before the rail
+    width = max(len(name) for name in ["workload"] + [row[0] for row in rows]) + 2
+    lines = [f"{'workload':<{width}}{'rail':<6}{'power mW':>10}{'worst mV':>10}{'of supply':>11}{'average mV':>12}"
              f"  worst instance, drop in mV at x,y in um"]
     failures = []
-    for path in args.results:
-        for rail, result in read_result(path).items():
-            name = f"{result['workload']} x{result['scale']:g}"
-            worst = max(result["worst"], result["instance_drop"])
-            percent = 100.0 * worst / args.supply
-            lines.append(f"{name:<24}{rail:<6}{1e3 * result['power']:>10.3f}{1e3 * worst:>10.2f}{percent:>10.2f}%"
-                         f"{1e3 * result['average']:>12.2f}  {result['instance']}, "
-                         f"{1e3 * result['instance_drop']:.2f} at {result['place']}")
-            if percent > args.limit:
-                failures.append(f"FAIL: {rail} {name} worst drop {1e3 * worst:.1f} mV is {percent:.2f}% of "
-                                f"{args.supply:g} V, above {args.limit:g}%")
+    for name, rail, result in rows:
+        worst = max(result["worst"], result["instance_drop"])
+        percent = 100.0 * worst / args.supply
+        lines.append(f"{name:<{width}}{rail:<6}{1e3 * result['power']:>10.3f}{1e3 * worst:>10.2f}{percent:>10.2f}%"
+                     f"{1e3 * result['average']:>12.2f}  {result['instance']}, "
+                     f"{1e3 * result['instance_drop']:.2f} at {result['place']}")
+        if percent > args.limit:
+            failures.append(f"FAIL: {rail} {name} worst drop {1e3 * worst:.1f} mV is {percent:.2f}% of "
+                            f"{args.supply:g} V, above {args.limit:g}%")
     table = "\n".join(lines)
     print(table)
     if args.summary:

@@ -1,36 +1,7 @@
 # Clock power per tree and per gated branch, from a bench activity window read against the layout database
 
-foreach name {CLOCK_POWER_DB CLOCK_POWER_LIBS CLOCK_POWER_SDC CLOCK_POWER_VCD CLOCK_POWER_SCOPE CLOCK_POWER_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "Error: $name is not set"
-    exit 1
-  }
-}
-foreach path [concat $::env(CLOCK_POWER_DB) $::env(CLOCK_POWER_LIBS) $::env(CLOCK_POWER_SDC) $::env(CLOCK_POWER_VCD)] {
-  if {![file readable $path]} {
-    puts "Error: cannot read $path"
-    exit 1
-  }
-}
-
-read_db $::env(CLOCK_POWER_DB)
-foreach lib $::env(CLOCK_POWER_LIBS) {
-  read_liberty $lib
-}
-read_sdc $::env(CLOCK_POWER_SDC)
-if {[info exists ::env(CLOCK_POWER_SPEF)] && $::env(CLOCK_POWER_SPEF) ne ""} {
-  read_spef $::env(CLOCK_POWER_SPEF)
-}
-read_vcd -scope $::env(CLOCK_POWER_SCOPE) $::env(CLOCK_POWER_VCD)
-with_output_to_variable annotation {report_activity_annotation}
-if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
-  puts "Error: cannot read the activity annotation report"
-  exit 1
-}
-if {$annotated < 0.95 * ($annotated + $missing)} {
-  puts "Error: the activity file covers too few pins; check the scope and the netlist"
-  exit 1
-}
+source scripts/power/read_activity.tcl
+read_activity CLOCK_POWER DB CLOCK_POWER_REPORT
 
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
