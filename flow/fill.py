@@ -23,7 +23,7 @@ def elapsed():
 if callable(input) or "output" not in globals():
     fail("run with -rd input=<gds> -rd output=<gds>")
 
-# Rule values: the kit's technology file over the deck's defaults, as run_drc.py merges them
+# Rule values from the deck defaults, overridden by the kit's technology file
 kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout")
 rules = {}
 for path in (os.path.join(kit, "tech", "drc", "rule_decks", "sg13g2_tech_default.json"),
@@ -34,9 +34,9 @@ for path in (os.path.join(kit, "tech", "drc", "rule_decks", "sg13g2_tech_default
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read the rule values in {path}: {error}")
 
-# Fill shapes. The Activ tiles and the metal gap are those of the kit's fill patterns. The rule JSON
-# asks for a wider metal filler (2.0 um) and larger filler spaces (1.0 um Activ, 0.6 um metal) than
-# the DRC deck checks, and we keep to the JSON.
+# Fill shapes
+# The Activ tiles and the metal gap follow the kit's fill patterns. The rule JSON asks for wider metal fill
+# and larger filler spaces than the DRC deck checks, and we keep to the JSON.
 ACTIV_SIZE = rules["AFil_size_x"]
 ACTIV_GAP = rules["AFil_space"]
 ACTIV_SPACE = rules["AFil_b"]
@@ -87,7 +87,7 @@ if inside.is_empty():
     fail("no EdgeSeal ring (39/0) in the layout, so there is no fill area")
 fill_area = inside.sized(-um(rules["Seal_b"] + 1.0))
 
-# Density windows: 800 um, stepped by half, plus a row and a column flush with the top and right edges
+# 800 um density windows stepped by half, plus a row and a column flush with the top and right edges
 window_size = um(rules["MFil_h_w"])
 window_step = window_size // 2
 if um(rules["AFil_g_w"]) != window_size:
@@ -210,8 +210,9 @@ def report(stage):
 
 report("Before")
 
-# Cell outlines. The seal ring's cell, and any cell over a quarter of the chip, gives its real shapes
-# instead, because its outline would cover the whole core.
+# Cell outlines
+# The seal ring's cell and any cell over a quarter of the chip give their real shapes instead, because their
+# outlines would cover the whole core.
 FEOL = [(1, 0), (1, 20), (3, 0), (5, 0), (6, 0), (7, 0), (7, 21), (13, 0), (14, 0), (26, 0), (28, 0),
         (31, 0), (32, 0), (33, 0), (44, 0), (46, 21), (55, 0), (128, 0)]
 seal_index = layout.layer(39, 0)
@@ -288,7 +289,8 @@ for number, layer in METALS.items():
     zone = zone.merged() & fill_area
     if zone.is_empty():
         continue
-    # Pins are left out: they lie on the drawn metal, and some in the kit's cells are off the 5 nm grid
+    # Pin shapes are left out, because they lie on the drawn metal and some in the kit's cells are off the
+    # 5 nm grid
     near = zone.sized(um(2.0))
     drawn = flat(layer, 0, near).merged()
     filler = flat(layer, 22, near)
@@ -298,7 +300,7 @@ for number, layer in METALS.items():
     surroundings[name] = (drawn, filler)
     print(f"{name} fill: {added[name].count()} shapes, {added[name].area() * dbu * dbu:.0f} um2, {elapsed()}")
 
-# Fill checks: grid, width, space among fillers, spacing to drawn shapes
+# Fill checks
 failures = []
 
 
@@ -343,5 +345,9 @@ for name, region in added.items():
     layer = 1 if name == "Activ" else METALS[int(name[-1])]
     fill_cell.shapes(layout.layer(layer, 22)).insert(region)
 top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
-layout.write(output)
+
+# No timestamps in the stream, so that one layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"Fill written to {output} in {elapsed()}")
