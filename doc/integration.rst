@@ -452,6 +452,10 @@ database. Each view is read back in a fresh tool session (the LEF and Liberty in
 mode's SDC and the typical SPEF in OpenSTA, the GDS in KLayout), and a failed read fails make. ``make views-bad``
 shows each read-back failing on a broken view.
 
+The GDS is streamed without timestamps, so the same DEF always gives the same file. Two builds of commit 0193b08,
+run 34 and one in the working checkout, wrote GDS files with the same sha256 (``f598ea82...``). Before, the stream
+carried the time of writing, and two builds with the same DEF and netlist gave different GDS files.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 24 30 30
@@ -500,15 +504,16 @@ shows each read-back failing on a broken view.
 Open items
 ----------
 
-Sign-off passes: run 32, a build of commit ddbda2b from a clean checkout, gave ``SIGNOFF PASS andover`` with DRC
-clean, LVS clean, equivalence, the crossings and the gate simulation of every bench run on the final netlist. One
-project check stays open, with its cause in ``signoff/pending``.
+Release 1.0 is commit 0193b08. Run 34 built it from a clean checkout, and sign-off with its release bars gave
+``SIGNOFF PASS andover`` on that build, with DRC clean, LVS clean, equivalence, the crossings and the gate simulation
+of every bench run on the final netlist. One project check stays open, with its cause in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 32)
+     - Figure (run 34)
      - Limit
    * - Idle standard-cell power
      - 22.9% of 25.29 mW at full load

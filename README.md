@@ -9,76 +9,104 @@ which has a 67-pad ring.
 
 <img src="doc/images/andover_routed.png" width="320" alt="Routed chip: eight SRAMs in two columns, receivers on the west and south, the scheduler and builders on the east">
 
-The picture is the routed layout of run 32 (commit ddbda2b).
+The picture is the routed layout of run 34 (commit 0193b08), the same layout as run 32's.
 
 ## Status
 
-Run 32 built the chip from a clean clone of ddbda2b with an empty home folder, on the pinned eight threads, and ran
-sign-off and the project's checks as `make signoff` runs them; its record is in `runs/`. Sign-off's verdict:
+Release 1.0 is commit 0193b08. Run 34 built it with `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
+an empty home folder, on the pinned eight threads, and `signoff run signoff/andover.toml --release` then ran on the
+same build, with its own output folder. Its verdict:
 
-    SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS andover: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+When this was written, the sign-off run inside `make signoff` had passed every group but DRC, which was still
+running, and the project's checks and views that follow it had not started. Run 34's record in `runs/` gives what
+each part had shown.
 
 Every sign-off group passes: setup, hold, slew, capacitance, port skew and clock slew in every mode at every
 corner, DRC, LVS, equivalence, crossings, the gate simulation of every bench run on the final netlist, the grid,
-routing, antennas, sign-off's IR check, coverage and the mutants (26 of 30). Every project check passes but one:
-the idle and partial-load power ratios, which stay open in `signoff/pending`:
+routing, antennas, sign-off's IR check, coverage, the mutants and the comparison with the recorded figures. Run 34
+rebuilt run 32's layout byte for byte (the databases, the final DEF and the netlist have the same sha256), so the
+layout figures below are those of run 32 as well. In run 32 every project check passed but one, the idle and
+partial-load power ratios, which stay open in `signoff/pending`; the power and IR checks gave the same figures again
+with the release's scripts on run 34's layout:
 
-| Item | Figure (run 32) | Limit | Cause, in short |
+| Item | Best figure (run 34) | Limit | What limits it |
 |---|---|---|---|
-| Idle and partial-load power | 22.9% and 62.6% of full load | 18% and 60% | the clock trees that run at idle (ungated `core_clk` net, open link branches) are common to every workload; three attempts in runs 18 to 20 |
+| Idle and partial-load power | 22.9% and 62.6% of 25.29 mW at full load | 18% and 60% | The clock trees draw more than half of the power in every workload. The part that runs at idle is common to all three: the ungated `core_clk` net (69 buffers and 1.07 mW for 63 scattered flops) and the four link branches, open while the receivers hold lock. Three attempts failed (runs 18 to 20): the ungated flops beside their roots (global routing overflowed), tree settings with a gate on the test branch and `link_clk` at the southwest corner (24.2%), and the ungated link flops beside their root (23.9%). About 1.5 mW must come off the idle power, which needs a change of the clock architecture. |
 
-The mutants check is not steady on this machine. Mutant 4 (`rtl/line_sched.sv:179`, `served[3]` stuck at 1 in the
-winner's subtraction) changes no output, and sign-off replaces it once its proof shows that. When that proof does
-not finish within the tool's time, the mutant counts as a survivor and the check reads 25 of 30 (83.3%, under the
-85% bar). The RTL and bench were the same in all seven runs of the check on 2026-12-21: three CI runs, and four
-repeats in the last CI clone at 12 and 6 jobs. Two read 25 of 30: the CI run at 941e5c1, and one repeat with the
-top-level `patience` doubled, which does not change this proof's CPU limit. The other five read 26 of 30. No test can
-catch an equivalent mutant, so this remains a known weakness of the check's run, not of the bench.
+### Releases
 
-Since run 30, two flow changes closed the last timing miss and utilization. Placement now lets the tied pins in each
-30 um square share one tie cell (2,782 fewer cells), which took utilization from 53.01% to 52.66%. A last stage
-after the setup repairs times every mode and corner again and puts delay cells on the pin of any endpoint still
-short of hold, where setup allows; in run 32 the stages before it had already met hold (worst +0.073 ns, against
--0.077 ns in run 30), and it added none. The setup repair no longer removes buffers, a move that crashed this
-OpenROAD build (run 31). Run 33 rebuilt the stages that later commits changed (repeated code mended, the tree
-report corrected) and got run 32's databases byte for byte. Runs 24 to 33 record each step, the failed ones too.
+| Release | Commit | Built and signed off by | Verdict |
+|---|---|---|---|
+| 1.0 | 0193b08 | run 34: `make signoff` from a clean clone, then `signoff run --release` on its build | SIGNOFF PASS (30 passed, release bars) |
+
+The tag `v1.0` on 3cfcb0b names no release. Its layout is run 23's build of 2631e02, which failed sign-off.
+
+### Mutants that survive
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic. The bench catches 26 of
+the 30 when the tool's proof of mutant 4 does not finish in time, as in all five runs of the check made for this
+release (run 34's two included), and it would catch 27 once that proof finishes. It catches 17 of the 20 in control logic. The `start_resets` part of
+the `stopped_resets` run catches mutants 8 and 105: it times a datapath reset and each link reset alone to reach
+the FIFO write side in the cycle after a packet's start, and sets and clears the datapath reset while `link_clk` is
+stopped and two FIFOs hold a line. Each of the two was seen to fail that run before the case was committed. No
+bench run reaches the survivors below:
+
+| Mutant | Change | Why no bench run sees it |
+|---|---|---|
+| 4 | `served[3]` stuck at 1 in the winner's subtraction (`rtl/line_sched.sv:179`) | It changes no output. Sign-off replaces it once its proof shows that within the tool's time, which did not happen in the five runs for this release. |
+| 16 | `bist_clk` inverted at `A_BIST_CLK` of link 1's second SRAM (`rtl/sram_2p_1024x32.sv:28`) | The macro model takes port A's BIST clock only while `A_BIST_EN` is high. Inverted, each BIST write lands half a cycle early, inside the cycle that holds its address and data, and the March engine never reads an address in the cycle that writes it. The one extra edge, as `A_BIST_EN` rises with the BIST clock gated off, comes with no write enabled. |
+| 23 | bit 0 of link 3's quiet counter stuck at 0 (`rtl/andover_core.sv:216`) | The link's root gate then never closes while the link is held. Every flop behind the gate keeps its held value, so only power changes at the pins. The RTL's two assertions on the gate enable do catch it: a copy of the RTL with this change fails the second one in the `resets` and `stopped_resets` runs. The mutants check runs the RTL without assertions, though, and sign-off's design check keeps the bench from reaching inside the design. |
+| 25 | stage 2 of bit 9 of link 2's committed-pointer synchronizer loses its reset (`rtl/sync_2ff.sv:14`) | Only the chip reset resets this synchronizer. While the core domain is in reset every clock gate is held open, and `reset_sync` releases the domain two `core_clk` edges after `rst_n` rises, so stage 2 has already taken stage 1's reset value. In test mode `rst_n` acts directly, but the outputs then carry scan data, and a reset pulse with `test_mode` low must come before operation. |
+| 92 (control) | output 1's free flag stuck at 1 in link 3's read-side wake (`rtl/line_sched.sv:148`) | Link 3's read-side gate then opens while its head waits on a busy output 1. A grant still needs the output idle (`grant_now`), so only clock edges are added. |
+| 97, 106 (control) | the parser's gate request stuck at 1 on links 3 and 2 (`rtl/packet_parser.sv:283`) | The parser's clock gate stays open. The request rises a cycle ahead of every change of the parser's state, so on the added edges its flops load the values they hold. |
+
+The reasons for 16, 25, 92, 97 and 106 come from reading the RTL and the macro model, and each of these mutants
+passed every bench run in sign-off's check.
+
+### Design history
 
 RTL freeze is declared at commit 097480d (specification, section "RTL freeze and core outline"), with a square core
 of 2396.5 um for 52% utilization inside the 3.1 mm die. The RTL changed since for three reasons, each from a failing
 check: a gate on the test branch of `core_clk` for idle power (power check), a read-side flush that empties a FIFO
 when a reset is set and cleared while `link_clk` is stopped (bench run `stopped_resets`, then sign-off setup in run
 21), and assertions on the link root gate's enable. The header ECC check and the parser's reset were also rewritten
-without repeated code, and each was proven equivalent to its old form.
+without repeated code, and each was proven equivalent to its old form. Runs 24 to 34 record the layout work that
+followed, the failed runs too: shared tie cells took utilization from 53.01% to 52.66%, and a last stage at single
+endpoints puts delay cells where hold is still short after the setup repairs.
+
+### Targets
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.182 ns | sign-off `slack`, run 32, ddbda2b |
-| Hold, every mode | no negative slack | met, worst +0.073 ns (`shift`, fast corner) | sign-off `slack`, run 32, ddbda2b |
-| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met | sign-off `slack`, run 32, ddbda2b |
-| Clock-pin slew, typical | 150 ps | met | sign-off `clocks`, run 32, ddbda2b |
-| Port skew, `link_clk` | 0.6 ns from the mean | met | sign-off `clocks`, run 32, ddbda2b |
-| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.15 ns slow, 0.87 typical, 0.70 fast | sign-off `clocks`, run 32, ddbda2b |
-| Slew and capacitance | Liberty and SDC limits | met | sign-off `electrical`, run 32, ddbda2b |
-| DRC | clean | clean (863 rules) | sign-off `drc`, run 32, ddbda2b |
-| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 32, ddbda2b |
-| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.16%, VSS 0.12%) | sign-off `ir`, run 32, ddbda2b |
-| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.89%, VSS 0.42% | `make ir-check`, run 32, ddbda2b |
-| Scan shift through every chain | every bit at its cycle | 8 chains of 769 flops, 17 lockup latches, no mismatch | `make scan-check`, run 32, ddbda2b |
-| Idle standard-cell power | at most 18% of full load | 22.9% of 25.29 mW (open) | `make power-check`, routed netlist, run 32, ddbda2b |
-| Partial-load standard-cell power | at most 60% of full load | 62.6% (open) | `make power-check`, routed netlist, run 32, ddbda2b |
-| Flops behind a clock gate | at least 90% | 98.4% (6,051 of 6,152 flops) | `make gating-check`, run 32, ddbda2b |
-| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 32, ddbda2b |
-| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 32, ddbda2b |
-| Utilization | 52%, one point of room | 52.66% routed | `make utilization`, run 32, ddbda2b |
-| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 32, ddbda2b |
-| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 42,901 with 4 contexts | sign-off `size`, run 32, ddbda2b |
-| Line and branch coverage | 90% each | 99.2%, 98.3% | sign-off `coverage`, run 32, ddbda2b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 80% (16 of 20) | sign-off `mutants`, run 32, ddbda2b |
-| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 32, ddbda2b |
+| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.182 ns | sign-off `slack`, run 34, 0193b08 |
+| Hold, every mode | no negative slack | met, worst +0.073 ns (`shift`, fast corner) | sign-off `slack`, run 34, 0193b08 |
+| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met | sign-off `slack`, run 34, 0193b08 |
+| Clock-pin slew, typical | 150 ps | met | sign-off `clocks`, run 34, 0193b08 |
+| Port skew, `link_clk` | 0.6 ns from the mean | met | sign-off `clocks`, run 34, 0193b08 |
+| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.15 ns slow, 0.87 typical, 0.70 fast | sign-off `clocks`, run 34, 0193b08 |
+| Slew and capacitance | Liberty and SDC limits | met | sign-off `electrical`, run 34, 0193b08 |
+| DRC | clean | clean (863 rules) | sign-off `drc`, run 34, 0193b08 |
+| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 34, 0193b08 |
+| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.16%, VSS 0.12%) | sign-off `ir`, run 34, 0193b08 |
+| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.89%, VSS 0.42% | `make ir-check`, run 32, ddbda2b (same layout) |
+| Scan shift through every chain | every bit at its cycle | 8 chains of 769 flops, 17 lockup latches, no mismatch | `make scan-check`, run 32, ddbda2b (same layout) |
+| Idle standard-cell power | at most 18% of full load | 22.9% of 25.29 mW (open) | `make power-check`, routed netlist, run 32, ddbda2b (same layout) |
+| Partial-load standard-cell power | at most 60% of full load | 62.6% (open) | `make power-check`, routed netlist, run 32, ddbda2b (same layout) |
+| Flops behind a clock gate | at least 90% | 98.4% (6,051 of 6,152 flops) | `make gating-check`, run 32, ddbda2b (same layout) |
+| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 32, ddbda2b (same layout) |
+| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 32, ddbda2b (same layout) |
+| Utilization | 52%, one point of room | 52.66% routed | `make utilization`, run 32, ddbda2b (same layout) |
+| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 34, 0193b08 |
+| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 42,901 with 4 contexts | sign-off `size`, run 34, 0193b08 |
+| Line and branch coverage | 90% each | 99.2%, 98.3% | sign-off `coverage`, run 34, 0193b08 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30, mutant 4 undecided), 85% (17 of 20) | sign-off `mutants`, run 34, 0193b08 |
+| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 32, ddbda2b (same layout) |
 
 ### Power and IR drop of the three workloads
 
-Final netlist of run 32 with its parasitics at the typical corner, in each workload's window of the bench run. The
+Final netlist of run 32, which run 34 rebuilt unchanged, with its parasitics at the typical corner, in each workload's window of the bench run. The
 SRAM and pad figures rest on their Liberty views alone, so they are estimates. The IR drop is the static drop of
 each core rail from the supply pads, for the power of the window, scaled where the row says so. The worst VDD drop
 in every row sits at one `core_clk` tree buffer near (2096, 1444) um, where run 23 read about half as much.
@@ -106,10 +134,12 @@ through global placement with the floorplan check (which must also fail on a bro
 constraint check on the placed database. `make model` rewrites the bench vectors from the reference model.
 
 Every flow stage runs on eight threads, pinned in the Makefile (`FLOW_THREADS`) and kept in each stage's digest,
-because placement, the trees and routing come out differently at another thread count. At eight threads the release
-run rebuilt run 20's layout bit for bit, and run 32 rebuilt run 31's, stage by stage. `make signoff`
-rebuilds the chip from the RTL to GDS in `build/andover` (39 minutes of stages in run 32), runs `signoff run signoff/andover.toml`, the project's own checks on the final
-netlist, SPEF and database, and writes and reads back the hand-off views. Each OpenROAD stage saves its database and
+because placement, the trees and routing come out differently at another thread count. At eight threads run 32
+rebuilt run 31's layout stage by stage, and run 34 rebuilt run 32's byte for byte. The GDS is written without
+timestamps, so two builds of one commit give the same file: run 34 and a build of the same sources in the working
+checkout wrote GDS files with the same sha256. `make signoff` rebuilds the chip from the RTL to GDS in `build/andover` (40
+minutes of wall time in run 32, 209 minutes in run 34 on this machine), runs `signoff run signoff/andover.toml`, the
+project's own checks on the final netlist, SPEF and database, and writes and reads back the hand-off views. Each OpenROAD stage saves its database and
 reruns only when the content of its inputs changes. The own checks, which `make checks-bad` also runs on their
 hand-made bad inputs, are:
 
