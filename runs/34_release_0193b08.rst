@@ -18,22 +18,24 @@ Every database, the final DEF and the netlist came out byte for byte as run 32's
   andover_chip.gds    f598ea82f184174d...
 
 A build of the same commit in the working checkout wrote the same GDS file, now that the stream carries no
-timestamps. When this record was written, ``make signoff``'s own sign-off run had passed 27 groups and was still in
-DRC, whose extra decks had run for 87 minutes of CPU. The release bars, run on the same build beside it, passed
-every group, DRC included::
+timestamps. ``make signoff``'s own sign-off run, whose DRC took about 110 minutes beside the release run, gave::
+
+  SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release bars, run on the same build beside it, gave::
 
   SIGNOFF PASS andover: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release run read the same figures as run 32, and so did the other run in every group it had finished: setup +0.182 ns, hold +0.073 ns (``shift`` at the fast corner, from
+Both runs read the same figures as run 32: setup +0.182 ns, hold +0.073 ns (``shift`` at the fast corner, from
 ``link3_data[1]``), port skew 1.15 ns in ``shift`` at the slow corner, sign-off's IR drop 0.16%, 55,074 placed cells
 and 910,814 um2 of cells. In the release run ``record`` compared 17 figures with ``runs/signoff.csv`` and passed.
-In the release run DRC, LVS (25 items), equivalence, the crossings and the gate simulation of all bench runs on
-both netlists pass. Mutants: 26 of 30 in both runs, with mutant 4's proof undecided each time, and 17 of 20 in control logic; mutants 8
+In both runs DRC, LVS (25 items), equivalence, the crossings and the gate simulation of all bench runs on both
+netlists pass. Mutants: 26 of 30 in both runs, with mutant 4's proof undecided each time, and 17 of 20 in control logic; mutants 8
 and 105 fail the ``start_resets`` part of the ``stopped_resets`` run. Coverage is 99.2% of lines and 98.3% of
 branches. The release run took 77 minutes at four jobs, beside the other run's sign-off.
 
-The project's checks and the hand-off views follow the sign-off run in ``make signoff``, so they had not started,
-and this record gives no output of theirs.
+The project's checks and the hand-off views follow the sign-off run in ``make signoff``. They had just started when
+this record was written, and it gives no output of theirs.
 
 The power and IR checks ran with the release's scripts on the same final netlist, database and SPEF (the SPEF differs
 from run 34's in its ``*DATE`` line only), in the working checkout, during this run. Their output is byte for byte

@@ -15,13 +15,16 @@ The picture is the routed layout of run 34 (commit 0193b08), the same layout as 
 
 Release 1.0 is commit 0193b08. Run 34 built it with `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
 an empty home folder, on the pinned eight threads, and `signoff run signoff/andover.toml --release` then ran on the
-same build, with its own output folder. Its verdict:
+same build, with its own output folder. The sign-off run inside `make signoff` gave:
+
+    SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the release run:
 
     SIGNOFF PASS andover: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-When this was written, the sign-off run inside `make signoff` had passed every group but DRC, which was still
-running, and the project's checks and views that follow it had not started. Run 34's record in `runs/` gives what
-each part had shown.
+The project's checks and views, which `make signoff` runs after sign-off, had not finished when this was written.
+Run 34's record in `runs/` gives what each part had shown.
 
 Every sign-off group passes: setup, hold, slew, capacitance, port skew and clock slew in every mode at every
 corner, DRC, LVS, equivalence, crossings, the gate simulation of every bench run on the final netlist, the grid,
