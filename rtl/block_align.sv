@@ -22,6 +22,7 @@ module block_align (
   output logic        locked,
   output logic        deliver,
   output logic        lock_lost,
+  output logic [3:0]  byte_count,
   output logic [15:0] blocks_corrected,
   output logic [15:0] blocks_uncorrectable,
   output logic [15:0] byte_errors,
@@ -42,7 +43,6 @@ module block_align (
   logic        oldest_error;
   logic        other_error;
   logic        strobe;
-  logic [3:0]  byte_count;
   logic        skip_byte;
   logic [2:0]  offset;
   logic [5:0]  good_count;

@@ -1,7 +1,8 @@
 // Byte stream from the descrambler to the parser
 // The eight data bytes of each block delivered in lock leave one per cycle, byte 0 first, while the decoder holds the
-// block. A fall of valid on the link is passed on as a gap event once the bytes of every block completed before it
-// have left, so a cut lands at the same place in the stream as on the link, give or take the unfinished block.
+// block. A fall of valid on the link is marked in the block being received at the count of its data bytes already
+// in, and the mark goes out as a gap event with the first byte after it, or after byte 7 for a fall in the check
+// bits, so the parser sees the cut at the same place in the stream as on the link.
 // Zero bytes are not loaded. A flop works out one cycle ahead whether the next byte is a nonzero one, opens the byte
 // clock for it, and forces the output byte to zero otherwise.
 module block_serializer (
@@ -10,6 +11,8 @@ module block_serializer (
   input  logic        hold,
   input  logic        test_enable,
   input  logic        byte_valid,
+  input  logic [3:0]  byte_count,
+  input  logic        block_ready,
   input  logic        block_check,
   input  logic        deliver,
   input  logic        lock_lost,
@@ -35,17 +38,48 @@ module block_serializer (
   logic       byte_clk;
   logic [7:0] held_byte;
   logic       valid_before;
-  logic       gap_pending;
-  logic       gap_release;
+  logic       fall;
+  logic       gap_clk;
+  logic [7:0] rx_marks;
+  logic [7:0] block_marks;
+  logic       gap_after;
+  logic       gap_next;
   logic       unlock_next;
   logic [7:0] next_byte;
 
   assign next_byte    = block_data[8 * index +: 8];
-  assign gap_release  = gap_pending & ~active & ~block_check;
   assign unlock_next  = block_check & lock_lost;
   assign next_valid   = active;
   assign next_nonzero = nonzero_ahead;
-  assign next_event   = gap_release | unlock_next;
+  assign next_event   = gap_next | unlock_next;
+
+  // Gap marks
+  // Bit j of a block's marks stands for a fall after its data byte j. A fall seen with the byte count at zero came
+  // after the block's check bits, and that block has just left the ring, so the mark goes straight into its set.
+  assign fall = valid_before & ~byte_valid;
+
+  clock_gate u_gap_gate (
+    .clk_in      (clk),
+    .enable      (fall | block_ready),
+    .test_enable (test_enable),
+    .clk_out     (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_marks    <= '0;
+      block_marks <= '0;
+    end else if (block_ready) begin
+      rx_marks    <= '0;
+      block_marks <= rx_marks | {fall & (byte_count == 4'd0), 7'd0};
+    end else if (fall && byte_count != 4'd0) begin
+      rx_marks[byte_count - 4'd1] <= 1'b1;
+    end
+  end
+
+  // The block's marks are read while its bytes go out, and the next block's replace them only at its block_ready,
+  // which comes no earlier than the cycle of byte 7.
+  assign gap_next = (active & (index != 3'd0) & block_marks[index - 3'd1]) | gap_after;
 
   always_comb begin
     active_next = active;
@@ -83,7 +117,7 @@ module block_serializer (
       active        <= 1'b0;
       index         <= '0;
       valid_before  <= 1'b0;
-      gap_pending   <= 1'b0;
+      gap_after     <= 1'b0;
       stream_valid  <= 1'b0;
       stream_bad    <= 1'b0;
       stream_gap    <= 1'b0;
@@ -92,7 +126,7 @@ module block_serializer (
       active        <= 1'b0;
       index         <= '0;
       valid_before  <= 1'b0;
-      gap_pending   <= 1'b0;
+      gap_after     <= 1'b0;
       stream_valid  <= 1'b0;
       stream_bad    <= 1'b0;
       stream_gap    <= 1'b0;
@@ -101,10 +135,10 @@ module block_serializer (
       active        <= active_next;
       index         <= index_next;
       valid_before  <= byte_valid;
-      gap_pending   <= (valid_before & ~byte_valid) | (gap_pending & ~gap_release);
+      gap_after     <= active & (index == 3'd7) & block_marks[7];
       stream_valid  <= active;
       stream_bad    <= block_uncorrectable;
-      stream_gap    <= gap_release;
+      stream_gap    <= gap_next;
       stream_unlock <= unlock_next;
     end
   end

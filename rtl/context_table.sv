@@ -18,6 +18,7 @@ module context_table #(
   output logic [3:0]  lookup_context,
   output logic        lookup_has_expected,
   output logic [15:0] lookup_expected,
+  output logic [5:0]  lookup_expected_dt,
   input  logic        header_valid,
   input  logic        header_long,
   input  logic [3:0]  header_context,
@@ -38,6 +39,7 @@ module context_table #(
   logic [15:0] frame_number [VC_CONTEXTS];
   logic [15:0] line_count   [VC_CONTEXTS];
   logic [15:0] expected_wc  [VC_CONTEXTS];
+  logic [5:0]  expected_dt  [VC_CONTEXTS];
   logic        has_expected [VC_CONTEXTS];
   logic [15:0] crc_errors   [VC_CONTEXTS];
   logic [15:0] wc_errors    [VC_CONTEXTS];
@@ -55,12 +57,14 @@ module context_table #(
   logic [15:0] current_frame;
   logic [15:0] current_line;
   logic [15:0] current_expected;
+  logic [5:0]  current_expected_dt;
   logic        current_has_expected;
   logic [15:0] current_crc_errors;
   logic [15:0] current_wc_errors;
   logic [15:0] next_frame;
   logic [15:0] next_line;
   logic [15:0] next_expected;
+  logic [5:0]  next_expected_dt;
   logic        next_has_expected;
   logic [15:0] next_crc_errors;
   logic [15:0] next_wc_errors;
@@ -80,6 +84,7 @@ module context_table #(
 
   assign lookup_has_expected = has_expected[lookup_context];
   assign lookup_expected     = expected_wc[lookup_context];
+  assign lookup_expected_dt  = expected_dt[lookup_context];
 
   // Update timing
   // A packet start changes the frame state only for a frame start or a long packet.
@@ -119,6 +124,7 @@ module context_table #(
   assign current_frame        = frame_number[header_context];
   assign current_line         = line_count[header_context];
   assign current_expected     = expected_wc[header_context];
+  assign current_expected_dt  = expected_dt[header_context];
   assign current_has_expected = has_expected[header_context];
   assign current_crc_errors   = crc_errors[header_context];
   assign current_wc_errors    = wc_errors[header_context];
@@ -127,6 +133,7 @@ module context_table #(
     next_frame        = current_frame;
     next_line         = current_line;
     next_expected     = current_expected;
+    next_expected_dt  = current_expected_dt;
     next_has_expected = current_has_expected;
     next_crc_errors   = current_crc_errors;
     next_wc_errors    = current_wc_errors;
@@ -134,6 +141,7 @@ module context_table #(
       next_frame        = '0;
       next_line         = '0;
       next_expected     = '0;
+      next_expected_dt  = '0;
       next_has_expected = 1'b0;
       next_crc_errors   = '0;
       next_wc_errors    = '0;
@@ -144,9 +152,11 @@ module context_table #(
       next_line         = '0;
       next_has_expected = 1'b0;
     end else if (header_update) begin
+      // A word count is only compared with one of the same data type
       next_line = current_line + 16'd1;
-      if (!current_has_expected) begin
+      if (!current_has_expected || header_dt != current_expected_dt) begin
         next_expected     = header_wc;
+        next_expected_dt  = header_dt;
         next_has_expected = 1'b1;
       end else if (header_wc != current_expected) begin
         next_wc_errors = current_wc_errors + 16'd1;
@@ -186,6 +196,7 @@ module context_table #(
     logic [15:0] frame_number_q;
     logic [15:0] line_count_q;
     logic [15:0] expected_wc_q;
+    logic [5:0]  expected_dt_q;
     logic        has_expected_q;
     logic [15:0] crc_errors_q;
     logic [15:0] wc_errors_q;
@@ -195,6 +206,7 @@ module context_table #(
         frame_number_q <= '0;
         line_count_q   <= '0;
         expected_wc_q  <= '0;
+        expected_dt_q  <= '0;
         has_expected_q <= 1'b0;
         crc_errors_q   <= '0;
         wc_errors_q    <= '0;
@@ -202,6 +214,7 @@ module context_table #(
         frame_number_q <= next_frame;
         line_count_q   <= next_line;
         expected_wc_q  <= next_expected;
+        expected_dt_q  <= next_expected_dt;
         has_expected_q <= next_has_expected;
         crc_errors_q   <= next_crc_errors;
         wc_errors_q    <= next_wc_errors;
@@ -211,6 +224,7 @@ module context_table #(
     assign frame_number[c] = frame_number_q;
     assign line_count[c]   = line_count_q;
     assign expected_wc[c]  = expected_wc_q;
+    assign expected_dt[c]  = expected_dt_q;
     assign has_expected[c] = has_expected_q;
     assign crc_errors[c]   = crc_errors_q;
     assign wc_errors[c]    = wc_errors_q;

@@ -50,6 +50,7 @@ module link_rx #(
   logic        block_error;
   logic        block_ready;
   logic        block_check;
+  logic [3:0]  byte_count;
   logic        locked;
   logic        deliver;
   logic        lock_lost;
@@ -78,6 +79,7 @@ module link_rx #(
   logic [3:0]  lookup_context;
   logic        lookup_has_expected;
   logic [15:0] lookup_expected;
+  logic [5:0]  lookup_expected_dt;
   logic        crc_error;
   logic        desync;
   logic [15:0] headers_corrected;
@@ -168,6 +170,7 @@ module link_rx #(
     .locked               (locked),
     .deliver              (deliver),
     .lock_lost            (lock_lost),
+    .byte_count           (byte_count),
     .blocks_corrected     (blocks_corrected),
     .blocks_uncorrectable (blocks_uncorrectable),
     .byte_errors          (byte_errors),
@@ -196,6 +199,8 @@ module link_rx #(
     .hold                (hold),
     .test_enable         (test_enable),
     .byte_valid          (byte_valid),
+    .byte_count          (byte_count),
+    .block_ready         (block_ready),
     .block_check         (block_check),
     .deliver             (deliver),
     .lock_lost           (lock_lost),
@@ -226,6 +231,7 @@ module link_rx #(
     .lookup_context        (lookup_context),
     .lookup_has_expected   (lookup_has_expected),
     .lookup_expected       (lookup_expected),
+    .lookup_expected_dt    (lookup_expected_dt),
     .pkt_header            (pkt_header),
     .pkt_start             (pkt_start),
     .pkt_long              (pkt_long),
@@ -260,6 +266,7 @@ module link_rx #(
     .lookup_context      (lookup_context),
     .lookup_has_expected (lookup_has_expected),
     .lookup_expected     (lookup_expected),
+    .lookup_expected_dt  (lookup_expected_dt),
     .header_valid        (pkt_start),
     .header_long         (pkt_long),
     .header_context      (pkt_ctx),

@@ -3,7 +3,7 @@
 // virtual channel up in the context table. A header of a bound context starts a packet whose payload bytes and CRC
 // result go to the line FIFO, and a header of an unbound channel is skipped by its word count. After a rejected or
 // damaged header, or a cut packet, the parser waits for eight zero bytes in a row and then takes only a header that
-// needed no correction and whose word count matches its context.
+// needed no correction and whose data type and word count match its context's expected ones.
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,7 @@ module packet_parser (
   input  logic [3:0]  lookup_context,
   input  logic        lookup_has_expected,
   input  logic [15:0] lookup_expected,
+  input  logic [5:0]  lookup_expected_dt,
   output logic        pkt_header,
   output logic        pkt_start,
   output logic        pkt_long,
@@ -97,7 +98,7 @@ module packet_parser (
   logic [5:0]  header_dt;
   logic [15:0] header_wc;
   logic        header_long;
-  logic        wc_mismatch;
+  logic        expected_mismatch;
   logic        header_reject;
   logic        crc_mismatch;
   logic        cut;
@@ -116,8 +117,10 @@ module packet_parser (
   assign header_long = (header_dt[5:4] != 2'b00);
   assign lookup_vc   = {header_data[25:24], header_data[7:6]};
 
-  assign wc_mismatch   = header_long & lookup_hit & lookup_has_expected & (header_wc != lookup_expected);
-  assign header_reject = ecc_uncorrectable | header_bad | stream_bad | (first_header & (ecc_corrected | wc_mismatch));
+  assign expected_mismatch = header_long & lookup_hit & lookup_has_expected &
+                             ((header_wc != lookup_expected) | (header_dt != lookup_expected_dt));
+  assign header_reject     = ecc_uncorrectable | header_bad | stream_bad |
+                             (first_header & (ecc_corrected | expected_mismatch));
 
   // Payload CRC
   csi2_crc16 u_crc (
@@ -167,6 +170,7 @@ module packet_parser (
       pkt_cut_next   = 1'b0;
     end
 
+    // A gap event comes with the first byte after the fall, and acts ahead of it
     if (cut) begin
       if (in_packet) begin
         state_next      = ZEROS;
@@ -181,6 +185,12 @@ module packet_parser (
         state_next      = ZEROS;
         zero_count_next = '0;
         desync_next     = 1'b1;
+      end
+    end
+
+    if (stream_valid && cut && (in_packet || stream_unlock)) begin
+      if (stream_byte == 8'd0) begin
+        zero_count_next = 3'd1;
       end
     end else if (stream_valid) begin
       case (state)

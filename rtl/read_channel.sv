@@ -74,6 +74,8 @@ module read_channel #(
   logic        discard_step;
   logic        discard_finish;
   logic        cleared;
+  logic        flushing;
+  logic        wr_hold_next;
   logic        flush_clear;
   logic        flush_reset;
   logic        flush_drain;
@@ -149,14 +151,20 @@ module read_channel #(
 
   // The visible flag is a cycle old, so no fetch follows a read in the next cycle, when the pointer has just moved
   assign fetching = |fetch;
-  assign fetch_request = visible & ~head_valid & ~fetching & ~read_issued & ~pop_ready & ~flush_req;
+  assign fetch_request = visible & ~head_valid & ~fetching & ~read_issued & ~pop_ready & ~flushing;
   assign pop_ready = remaining != 11'd0;
   assign pop_accept = pop & pop_ready;
-  assign discard_active = head_valid & ~busy & ~flush_req & (discarding | ~head_enabled);
+  assign discard_active = head_valid & ~busy & ~flushing & (discarding | ~head_enabled);
   assign discard_step = discard_active & pop_ready;
   assign discard_finish = discard_active & ~pop_ready;
   assign cleared = ~busy & (rd_ptr == 12'd0) & ~head_valid & ~fetching & ~pop_ready;
-  assign flush_clear = flush_req & ~busy;
+
+  // Flush
+  // Once started, a flush runs to its end even if the request falls early. The write side stays held until the read
+  // side is clear and the committed pointer reads zero, so both pointers leave the flush at zero.
+  assign flushing = flush_req | wr_hold;
+  assign wr_hold_next = flush_req | (wr_hold & ~(cleared & (commit_gray == 12'd0)));
+  assign flush_clear = flushing & ~busy;
 
   // A flush clears the read pointer only once the write side has cleared its committed pointer. Until then the read
   // pointer steps up to the committed pointer, so the pair stays consistent and the FIFO empties even if the link
@@ -170,11 +178,11 @@ module read_channel #(
   assign advance = rd_enable | discard_step | flush_drain;
   assign rd_ptr_next = rd_ptr + 12'd1;
 
-  assign head_ready = head_valid & ~busy & ~discarding & head_enabled & ~flush_req;
+  assign head_ready = head_valid & ~busy & ~discarding & head_enabled & ~flushing;
   assign occupancy = (ahead & ~wr_hold) ? committed_words : 12'd0;
 
   // The occupancy can only move on an edge that one of its pointers or the hold flop takes
-  assign occupancy_move = gate_enable | sync_enable | (flush_req ^ wr_hold);
+  assign occupancy_move = gate_enable | sync_enable | (wr_hold_next ^ wr_hold);
   assign head_words = rd_data[12:2] + {10'd0, |rd_data[1:0]};
 
   // Gate opening: a read needs three more edges to reach rd_data, the head loads on the fourth
@@ -192,8 +200,8 @@ module read_channel #(
     end else begin
       sync_enable <= settle_start | (settle != 3'd0);
       gate_enable <= active | bist_clock;
-      visible <= ahead & ~flush_req;
-      wr_hold <= flush_req;
+      visible <= ahead & ~flushing;
+      wr_hold <= wr_hold_next;
       flush_done <= flush_req & wr_hold & cleared & (commit_gray == 12'd0);
     end
   end
