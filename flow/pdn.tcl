@@ -270,11 +270,27 @@ foreach inst [$block getInsts] {
   }
   set starts [list [expr {($room_lo + $room_hi - $strap_width) / 2}] $room_lo [expr {$room_hi - $strap_width}]]
   foreach stub $stubs {
-    lappend starts [expr {([lindex $stub 0] + [lindex $stub 1] - $strap_width) / 2}]
+    lassign $stub a b
+    lappend starts [expr {($a + $b - $strap_width) / 2}] $a [expr {$b - $strap_width}]
   }
+
+  # An end may leave the room only to meet the edge of a stub that crosses the room's edge and that the strap
+  # covers, since the stub already reaches that far
   set along_lo ""
   foreach start $starts {
-    if {$start < $room_lo || $start + $strap_width > $room_hi} {
+    set end [expr {$start + $strap_width}]
+    set lo_edge [expr {$start >= $room_lo}]
+    set hi_edge [expr {$end <= $room_hi}]
+    foreach stub $stubs {
+      lassign $stub a b
+      if {$a == $start && $a < $room_lo && $b > $room_lo && $b <= $end} {
+        set lo_edge 1
+      }
+      if {$b == $end && $b > $room_hi && $a < $room_hi && $a >= $start} {
+        set hi_edge 1
+      }
+    }
+    if {!$lo_edge || !$hi_edge} {
       continue
     }
     set fits 1
