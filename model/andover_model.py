@@ -173,6 +173,7 @@ class LinkTx:
         self.flips = {}
         self.flags = set()
         self.gaps = {}
+        self.quiet_gaps = set()
         self.marks = set()
         self.records = None
         self.record_of_line = None
@@ -226,14 +227,15 @@ class LinkTx:
     def flag(self, block, byte):
         self.flags.add((block, byte))
 
-    def gap_before_data(self, index, count):
-        """Invalid bytes ahead of the block that holds data byte `index`, which must start a block."""
-        assert index % 8 == 0
-        line = index // 8 * 9
-        self.gaps[line] = self.gaps.get(line, 0) + count
+    def gap_before_data(self, index, count, quiet=False):
+        """Invalid link cycles ahead of the line byte that carries data byte `index`."""
+        self.gap_before_line(self.line_of(index), count, quiet)
 
-    def gap_before_line(self, line, count):
+    def gap_before_line(self, line, count, quiet=False):
+        """Invalid link cycles ahead of line byte `line`; a quiet gap keeps ctl low on both edges."""
         self.gaps[line] = self.gaps.get(line, 0) + count
+        if quiet:
+            self.quiet_gaps.add(line)
 
     def mark_last_byte(self, packet):
         self.marks.add(packet.last_index)
@@ -256,7 +258,9 @@ class LinkTx:
         record_of_line = []
         for index, value in enumerate(line):
             for _ in range(self.gaps.get(index, 0)):
-                records.append((self.random.getrandbits(8), 0, self.random.getrandbits(1), 0))
+                filler = self.random.getrandbits(8)
+                error = self.random.getrandbits(1)
+                records.append((filler, 0, 0 if index in self.quiet_gaps else error, 0))
             record_of_line.append(len(records))
             error = 1 if (index // 9, index % 9) in self.flags else 0
             records.append((value, 1, error, 1 if index in marked_lines else 0))
@@ -336,7 +340,7 @@ class Context:
     def clear_frame(self):
         self.frame = 0
         self.lines = 0
-        self.expected = None
+        self.expected = None  # data type and word count
         self.crc_errors = 0
         self.wc_errors = 0
 
@@ -428,7 +432,7 @@ class LinkRx:
         block_flags = []
         blind_until = -1
         bytes_blind_until = -1
-        gap_offset = None
+        falls = set()
         for index, (value, valid, error, _mark) in enumerate(records):
             while pending and pending[0][0] <= index:
                 _, kind, argument = pending.pop(0)
@@ -450,9 +454,9 @@ class LinkRx:
                 elif kind == "snap":
                     self.snapshots[argument] = self.snapshot()
             if not valid:
-                # the gap sits between the bytes already in this block and the next one
-                if gap_offset is None:
-                    gap_offset = len(block)
+                # The fall sits between the data bytes already in this block and the next one. A fall inside the
+                # check bits comes after all eight data bytes.
+                falls.add(min(len(block), 8))
                 continue
             if not block:
                 block_records = []
@@ -475,13 +479,13 @@ class LinkRx:
                     self.counters["BLOCKS_UNCORRECTABLE"] += 1
             for offset, scrambled in enumerate(data):
                 clear = self.descrambler.descramble_byte(scrambled)
-                if seen and gap_offset == offset:
+                if seen and offset in falls:
                     self.valid_fell(block_records[offset])
                 if seen:
                     self.byte(clear, outcome == "uncorrectable", block_records[offset])
-            if seen and gap_offset is not None and gap_offset >= 8:
+            if seen and 8 in falls:
                 self.valid_fell(index)
-            gap_offset = None
+            falls = set()
             block = []
             block_flags = []
         self.drop_current()
@@ -551,7 +555,7 @@ class LinkRx:
         ctx = self.lookup(vc)
         if self.desync:
             expected = self.contexts[ctx].expected if ctx is not None else None
-            if outcome == "corrected" or (is_long(dt) and expected is not None and field != expected):
+            if outcome == "corrected" or (is_long(dt) and expected is not None and (dt, field) != expected):
                 self.counters["HDR_UNCORRECTABLE"] += 1
                 self.enter_desync()
                 return
@@ -579,9 +583,9 @@ class LinkRx:
             self.zero_run = 0
             return
         context.lines = (context.lines + 1) & 0xFFFF
-        if context.expected is None:
-            context.expected = field
-        elif field != context.expected:
+        if context.expected is None or context.expected[0] != dt:
+            context.expected = (dt, field)
+        elif field != context.expected[1]:
             context.wc_errors = (context.wc_errors + 1) & 0xFFFF
         self.current = {"ctx": ctx, "vc": vc, "dt": dt, "wc": field, "payload": bytearray(), "crc": [],
                         "bad": False, "first_record": self.header_first}
