@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=spi",
       "+test=mbist",
-      "+test=stopped_resets"
+      "+test=stopped_resets",
+      "+test=valid_falls"
     ]
   },
   "spec": "doc/specification.rst",

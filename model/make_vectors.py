@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 RAW10 = 0x2B
+EMBEDDED = 0x12
 FRAME_START = 0x00
 FRAME_END = 0x01
 LINE_WC = 1600
@@ -304,13 +305,13 @@ class Scenario:
 
     # windows where the model cannot say whether a packet survives
 
-    def window(self, links, start, end, kind):
+    def window(self, links, start, end, kind, realign_at=None):
         self.windows.append((set(links), start, end, kind))
         for link in links:
             # the stream moves to another bit alignment while the receiver is held, or after the flagged blocks
             # that drop its lock
             if kind == "link":
-                self.realign(link, max(start, end - LOCK_RECORDS - 600))
+                self.realign(link, realign_at if realign_at is not None else max(start, end - LOCK_RECORDS - 600))
             if kind == "lock":
                 flagged = [block for block, _ in self.tx[link].flags
                            if start <= self.record_estimate(link, 8 * block) <= end]
@@ -2418,18 +2419,185 @@ def reset_edges():
     sc.end()
     return sc
 
+
+def valid_falls():
+    sc = Scenario("valid_falls", 20)
+    sc.start()
+    link, vc = 1, 7
+    tx = sc.tx[link]
+    # block boundaries on link cycle boundaries, so that no fall splits a byte
+    tx.alignment = 0
+    sc.bind(link, 1, vc)
+    sc.remap(link, 1, 1, 4)
+    begin = max(sc.cursor + 300, 3000)
+    sc.idle_until(link, begin)
+
+    # where a fall goes, as the line byte ahead of which it comes
+    def sync_byte():
+        return lambda packet: tx.line_of(packet.sync_index)
+
+    def payload_byte(number):
+        return lambda packet: tx.line_of(packet.sync_index + 5 + number)
+
+    def check_bits_after(number):
+        return lambda packet: tx.line_of(packet.sync_index + 5 + number) // 9 * 9 + 8
+
+    def after_end():
+        return lambda packet: tx.line_of(packet.last_index + 1)
+
+    # Each pair is a frame start, a line with quiet gaps of two link cycles, and the same line again, which must
+    # arrive whole. The frame start clears the expected word count, so every pair can have its own.
+    def pair(number, place, falls, note):
+        wc = 165 + 8 * number
+        sc.short(link, vc, FRAME_START, 0x60 + number, note="frame start")
+        first = sc.line(link, vc, wc, gap=8 + (place - len(tx.data) - 8) % 8, note=note)
+        assert first.sync_index % 8 == place
+        for fall in falls:
+            tx.gap_before_line(fall(first), 2, quiet=True)
+        tx.packet(vc, RAW10, wc, first.payload, gap=64, note="the same line again")
+        tx.idle(64)
+
+    pair(0, 0, [payload_byte(2)], "fall in the sync block, between payload bytes 1 and 2")
+    pair(1, 7, [payload_byte(2)], "fall in the header block, between payload bytes 1 and 2")
+    reads_at = sc.record_estimate(link, len(tx.data))
+    sc.snapshot("header block", reads_at)
+    sc.idle_until(link, reads_at + 5 * SPI_RECORDS + 200)
+    pair(2, 3, [after_end()], "fall right after the last CRC byte, data byte 6 of its block")
+    pair(3, 2, [payload_byte(61)], "fall between data bytes 3 and 4 of a payload block")
+    pair(4, 4, [sync_byte()], "fall right ahead of the sync byte, inside its block")
+    pair(5, 0, [payload_byte(99)], "fall on a block boundary in the payload")
+    pair(6, 1, [sync_byte(), payload_byte(1)], "two falls in the sync block, ahead of the sync byte and of payload "
+                                               "byte 1")
+    pair(7, 5, [check_bits_after(37)], "fall in the check bits of a payload block")
+    end = sc.record_estimate(link, len(tx.data)) + 300
+    for other in range(4):
+        sc.idle_until(other, end)
+    sc.render()
+
+    sc.wait_pos(link, reads_at, "the pair with a fall in the header block has been received")
+    sc.counters(link, ("HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"), snap="header block")
+    sc.context_state(link, 1, frame_mask=0, snap="header block")
+    sc.drain()
+    sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+    sc.counters(link, ("BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
+    sc.context_state(link, 1)
+    sc.end()
+    return sc
+
+
+def early_clears():
+    sc = Scenario("early_clears", 21)
+    sc.start()
+    standard_routes(sc, links=(0, 2))
+    begin = max(sc.cursor + 300, 3000)
+
+    # Link 2's reset set and cleared while its long line is on output 1, where it takes 80 us. The output starts
+    # a line about 30 link cycles after its last byte, since the committed pointer walks ahead of the output.
+    sc.idle_until(2, begin)
+    long_line = sc.line(2, 2, 8000, note="on output 1 through the link reset")
+    long_end = sc.record_estimate(2, long_line.last_index)
+    on_output = long_end + 30
+    set_at = on_output + 50 + SPI_RECORDS
+    clear_at = set_at + SPI_RECORDS
+    sent_at = on_output + 8006 // 2
+    after = max(sent_at + 1000, clear_at + LOCK_RECORDS + 400)
+    sc.window([2], long_end + 100, after - 100, "link", realign_at=set_at + 150)
+    sc.idle_until(2, after)
+    for _ in range(3):
+        sc.line(2, 2, 100, note="after the early-cleared reset")
+    sc.tx[2].idle(64)
+    round_end = sc.record_estimate(2, len(sc.tx[2].data))
+
+    # the datapath reset set while a line of link 0 is on output 0, which it cuts, and cleared by the next frame
+    sc.idle_until(0, round_end + 300)
+    cut_line = sc.line(0, 0, LINE_WC, note="cut on output 0 by the datapath reset")
+    cut_end = sc.record_estimate(0, cut_line.last_index)
+    cut_on_output = cut_end + 30
+    released = cut_on_output + 50 + 2 * SPI_RECORDS
+    sc.window(range(4), sc.record_estimate(0, cut_line.sync_index) - 100, released + 300, "dp")
+    sc.idle_until(0, released + 400)
+    for _ in range(3):
+        sc.line(0, 0, 100, note="after the datapath reset")
+    sc.tx[0].idle(64)
+    end = sc.record_estimate(0, len(sc.tx[0].data)) + 300
+    for link in range(4):
+        sc.idle_until(link, end)
+    sc.render()
+
+    sc.wait_pos(2, long_end - 100, "link 2 ends its long line")
+    sc.op("WAIT_OUT_HDR", 1, 2, note="the long line of link 2 is on output 1")
+    sc.cursor = on_output
+    sc.wait_ns(1000)
+    sc.write(RESET_CONTROL, 0x004, "link 2 reset while its line is on output 1")
+    sc.write(RESET_CONTROL, 0, "link 2 reset cleared, the line still on output 1")
+    sc.wait_pos(2, sent_at + 500, "the long line has left output 1")
+    sc.read(RESET_STATUS, 0, 0x10F, "nothing held")
+    sc.read(link_register(2, "LINK_STATUS"), 3, 3, "link 2 locked again, no header since its reset")
+    sc.sent(1, 2, round_end, 20, "output 1 has sent the lines that followed the reset")
+    sc.read(link_register(2, "PKT_OVERFLOW"), 0, 0xFFFF, "link 2 PKT_OVERFLOW")
+
+    sc.wait_pos(0, cut_end - 100, "link 0 ends its line")
+    sc.op("WAIT_OUT_HDR", 0, 0, note="the line of link 0 is on output 0")
+    sc.cursor = cut_on_output
+    sc.wait_ns(1000)
+    sc.write(RESET_CONTROL, 0x100, "datapath reset while the line is on output 0")
+    sc.write(RESET_CONTROL, 0, "datapath reset cleared")
+    sc.drain()
+    sc.read(RESET_STATUS, 0, 0x10F, "nothing held")
+    for link in (0, 2):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.read(link_register(link, "PKT_OVERFLOW"), 0, 0xFFFF, f"link {link} PKT_OVERFLOW")
+    sc.end()
+    return sc
+
+
+def embedded_data():
+    sc = Scenario("embedded_data", 22)
+    sc.start()
+    link = 3
+    tx = sc.tx[link]
+    sc.bind(link, 0, link)
+    sc.remap(link, 0, 1, link)
+    begin = max(sc.cursor + 300, 3000)
+
+    # A frame that opens with embedded data of another word count than its lines, and loses one line's header
+    sc.idle_until(link, begin)
+    sc.short(link, link, FRAME_START, 0x0031, note="frame start")
+    embedded = avoid_sync_in_crc(pixel_payload(160, [link, 1, 14, 14, 14]))
+    tx.packet(link, EMBEDDED, 160, embedded, note="embedded data")
+    for _ in range(3):
+        sc.line(link, link, note="line ahead of the lost header")
+    lost = sc.line(link, link, note="header byte 2 flagged in error")
+    tx.flag((lost.sync_index + 3) // 8, (lost.sync_index + 3) % 8)
+    for _ in range(6):
+        sc.line(link, link, note="line after the lost header")
+    tx.idle(64)
+    end = sc.record_estimate(link, len(tx.data)) + 300
+    for other in range(4):
+        sc.idle_until(other, end)
+    sc.render()
+
+    sc.drain()
+    sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+    sc.counters(link, ("BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
+    sc.context_state(link, 0)
+    sc.end()
+    return sc
+
+
 SCENARIOS = {
     "full_load": full_load, "partial_load": partial_load, "idle": idle, "remap": remap,
     "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
     "mbist": mbist, "counters": counters, "scheduler": scheduler, "held_pins": held_pins, "reset_edges": reset_edges,
     "context_enables": context_enables, "clock_stops": clock_stops, "stopped_resets": stopped_resets,
-    "stopped_edges": stopped_edges, "start_resets": start_resets,
+    "stopped_edges": stopped_edges, "start_resets": start_resets, "valid_falls": valid_falls,
+    "early_clears": early_clears, "embedded_data": embedded_data,
 }
 
 # cases that run on in another case's bench run, after it
 HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets", "reset_edges": "held_pins",
          "context_enables": "contexts", "clock_stops": "spi", "stopped_edges": "reset_edges",
-         "start_resets": "stopped_resets"}
+         "start_resets": "stopped_resets", "early_clears": "valid_falls", "embedded_data": "early_clears"}
 
 
 def summary(scenario, outputs):
