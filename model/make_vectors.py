@@ -2570,13 +2570,14 @@ def embedded_data():
     lost = sc.line(link, link, note="header byte 2 flagged in error")
     tx.flag((lost.sync_index + 3) // 8, (lost.sync_index + 3) % 8)
     for _ in range(6):
-        sc.line(link, link, note="line after the lost header")
+        last = sc.line(link, link, note="line after the lost header")
     tx.idle(64)
     end = sc.record_estimate(link, len(tx.data)) + 300
     for other in range(4):
         sc.idle_until(other, end)
     sc.render()
 
+    sc.wait_pos(link, last.first_record, f"link {link} starts its last line")
     sc.drain()
     sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
     sc.counters(link, ("BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "HDR_UNCORRECTABLE", "PKT_UNBOUND", "PKT_OVERFLOW"))
