@@ -2491,15 +2491,19 @@ def early_clears():
     standard_routes(sc, links=(0, 2))
     begin = max(sc.cursor + 300, 3000)
 
-    # Link 2's reset set and cleared while its long line is on output 1, where it takes 80 us. The output starts
-    # a line about 30 link cycles after its last byte, since the committed pointer walks ahead of the output.
+    # The output starts a line about 30 link cycles after its last byte, since the committed pointer walks ahead
+    # of it. Whatever follows is placed after the latency bound instead, so that a later start still leaves room.
+    def latest_start(end, wc):
+        return end + 25 + (wc + 3) // 4 + 8
+
+    # link 2's reset set and cleared while its long line is on output 1, where it takes 80 us
     sc.idle_until(2, begin)
     long_line = sc.line(2, 2, 8000, note="on output 1 through the link reset")
     long_end = sc.record_estimate(2, long_line.last_index)
     on_output = long_end + 30
     set_at = on_output + 50 + SPI_RECORDS
     clear_at = set_at + SPI_RECORDS
-    sent_at = on_output + 8006 // 2
+    sent_at = latest_start(long_end, 8000) + 8006 // 2
     after = max(sent_at + 1000, clear_at + LOCK_RECORDS + 400)
     sc.window([2], long_end + 100, after - 100, "link", realign_at=set_at + 150)
     sc.idle_until(2, after)
@@ -2513,7 +2517,7 @@ def early_clears():
     cut_line = sc.line(0, 0, LINE_WC, note="cut on output 0 by the datapath reset")
     cut_end = sc.record_estimate(0, cut_line.last_index)
     cut_on_output = cut_end + 30
-    released = cut_on_output + 50 + 2 * SPI_RECORDS
+    released = latest_start(cut_end, LINE_WC) + 50 + 2 * SPI_RECORDS
     sc.window(range(4), sc.record_estimate(0, cut_line.sync_index) - 100, released + 300, "dp")
     sc.idle_until(0, released + 400)
     for _ in range(3):
