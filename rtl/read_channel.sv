@@ -167,9 +167,9 @@ module read_channel #(
   assign flush_clear = flushing & ~busy;
 
   // A flush clears the read pointer only once the write side has cleared its committed pointer. Until then the read
-  // pointer steps up to the committed pointer, so the pair stays consistent and the FIFO empties even if the link
-  // clock stops and the write side never takes the hold. Each step is decided a cycle ahead, from pointers that did
-  // not move in that cycle, which keeps the pointer compare out of the loop to the next read address.
+  // pointer steps up to the committed pointer, so the pair stays in order while the write side has yet to take the
+  // hold. Each step is decided a cycle ahead, from pointers that did not move in that cycle, which keeps the pointer
+  // compare out of the loop to the next read address.
   assign flush_reset = flush_clear & (commit_gray == 12'd0);
   assign flush_drain = drain_due & flush_clear & ~flush_reset;
 
