@@ -36,10 +36,12 @@ rows CR-1 to CR-6.
      - The datapath reset cleared the read pointer alone, so old lines were sent again and the Gray pointer jumped.
      - serious
      - No reset clears one side of a pointer pair alone. The read side flushes, clears and acknowledges before the
-       write side leaves reset.
+       write side leaves reset, and a flush once started runs to its end even if the reset bit is cleared first.
      - bench ``resets``: each reset alone in mid-line, no line repeated or corrupted, first access after release;
        bench ``stopped_resets``, its ``start_resets`` part: each reset alone reaching the write side in the cycle
-       after a packet's start, and the datapath reset with ``link_clk`` stopped while two FIFOs hold a line
+       after a packet's start, and the datapath reset with ``link_clk`` stopped while two FIFOs hold a line; bench
+       ``valid_falls``, its ``early_clears`` part: a link reset and the datapath reset each cleared while a packet
+       of that link is on an output
    * - DR-5
      - A BIST start during traffic overwrote queued lines, and ``A_BIST_EN`` switched a live macro clock.
      - serious
@@ -92,8 +94,11 @@ rows CR-1 to CR-6.
        the time and a false long packet swallows many good lines.
      - serious
      - After a lost header the parser ignores sync bytes until eight zero bytes in a row, and then accepts only an
-       uncorrected header whose word count matches the context's expected count.
-     - bench ``link_errors``: a double error in a header block with sync bytes in the payload costs one line
+       uncorrected header whose data type and word count match the context's expected count. Each context keeps its
+       expected count with the data type it came from, and a long packet of another data type replaces both.
+     - bench ``link_errors``: a double error in a header block with sync bytes in the payload costs one line; bench
+       ``valid_falls``, its ``embedded_data`` part: one lost header in a frame that opens with embedded data costs
+       one line
    * - R2-2
      - Raising ``spi_cs_n`` right after the 64th clock cleared the address and data of a write still crossing to the
        core.
@@ -104,8 +109,9 @@ rows CR-1 to CR-6.
      - The stored length of a cut packet was open, so its read side could misframe the FIFO or send stale words.
      - serious
      - A cut packet keeps its word count and reserved length, its missing words are written as zeros, and it is sent
-       with the CRC inverted.
-     - bench ``link_errors``: ``valid`` falls after 400 of 1600 bytes
+       with the CRC inverted. The cut falls where ``valid`` fell, at any byte of a block.
+     - bench ``link_errors``: ``valid`` falls after 400 of 1600 bytes; bench ``valid_falls``: falls in the sync,
+       header and payload blocks, in the check bits and right after a packet
    * - R2-4
      - A two-bit channel field left four of eight contexts unusable and folded channels 4 to 15 onto 0 to 3.
      - serious

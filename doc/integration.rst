@@ -144,12 +144,12 @@ Clocks and board timing
      - board oscillator
      - 0.3 / 0.05 ns
    * - ``link_clk``
-     - west 8
+     - west 2
      - 50 MHz, both edges used
      - front end, forwarded with all four links
      - 0.6 / 0.05 ns
    * - ``spi_sclk``
-     - north 7
+     - north 9
      - up to 10 MHz
      - SPI host, runs only inside a frame
      - 3.0 / 0.05 ns
@@ -504,9 +504,10 @@ carried the time of writing, and two builds with the same DEF and netlist gave d
 Open items
 ----------
 
-Release 1.0 is commit 0193b08. Run 34 built it from a clean checkout, and sign-off with its release bars gave
-``SIGNOFF PASS andover`` on that build, with DRC clean, LVS clean, equivalence, the crossings and the gate simulation
-of every bench run on the final netlist. One project check stays open, with its cause in
+Release 1.0 is commit 0193b08, and it is not signed off. Run 34 built it from a clean checkout, and sign-off with its
+release bars gave ``SIGNOFF PASS andover`` on that build, with DRC clean, LVS clean, equivalence, the crossings and the
+gate simulation of every bench run on the final netlist. The project's power check fails on the same layout: idle is
+22.9% and partial load 62.6% of full load, against 18% and 60%. That item stays open, with its cause in
 ``signoff/pending``.
 
 .. list-table::

@@ -30,7 +30,7 @@ Pins
    * - ``core_clk``
      - in
      - own
-     - 100 MHz core clock
+     - 100 MHz core clock, running whenever a link receives packets
    * - ``rst_n``
      - in
      - async
@@ -66,7 +66,8 @@ Link layer
 Each link cycle carries one byte and two control samples. The rising edge of ``link_clk`` samples the byte's bits 3:0
 and ``valid``, and the following falling edge samples bits 7:4 and ``valid XOR error``. A byte with ``valid`` low is not
 part of the stream, is skipped and is never counted. A byte with ``error`` high is part of the stream, is counted in ``BYTE_ERRORS``, and
-makes the block that holds it uncorrectable.
+makes every block that holds any of its bits uncorrectable. The block counters count only while the link is locked.
+While hunting, a block with a zero syndrome counts as good even if it holds an error byte.
 
 The stream is made of 72-bit blocks, nine bytes each. Bit ``8*k + j`` of a block is bit j of its byte k, and byte 0 is
 sent first. Bits 0 to 63 carry scrambled data and bits 64 to 71 carry the check bits ``c[7:0]`` of a (72,64) Hsiao
@@ -78,6 +79,7 @@ Scrambler
 The transmitter scrambles data bits in the order block bit 0 to 63, block after block, with the self-synchronizing
 scrambler ``s[n] = d[n] ^ s[n-39] ^ s[n-58]``. Check bits do not pass through the scrambler. The receiver descrambles
 corrected data with ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``, so its output is correct from the 59th data bit after lock.
+An uncorrectable block's data bits are descrambled as received.
 The transmitter's scrambler must start from a non-zero state.
 
 Check bits
@@ -176,12 +178,17 @@ Parser rules
    the packet, marks the packet with an error. It is still stored and sent. The output computes the CRC of the payload
    as stored and sends it inverted.
 #. A packet is cut when the lock is lost or ``valid`` falls inside it. A cut packet keeps its word count. The words it
-   did not receive are stored as zeros, and it is sent with the error mark.
+   did not receive are stored as zeros, and it is sent with the error mark. The cut falls between the last byte
+   received before the fall and the first byte after it, and a fall inside a block's check bits comes after all eight
+   of its data bytes. A byte that the fall of ``valid`` splits may be stored or not. Where ``valid`` falls inside a
+   sync byte or a header, or inside a packet skipped as unbound, that packet may be lost without a count, and the
+   parser is then desynchronized.
 #. After reset, a link reset, a lock loss, a rejected header, an uncorrectable block that holds any header byte, or a
    cut packet, the parser is desynchronized. It ignores sync bytes until it has seen eight zero bytes in a row. The first header after that is
-   accepted only if it needed no correction and, for a long packet, only if its word count equals the context's expected
-   word count, where the context has one. A rejected first header counts ``HDR_UNCORRECTABLE`` and starts the rule
-   again. Sync bytes inside a payload are never searched for.
+   accepted only if it needed no correction and, for a long packet, only if its data type and word count equal those
+   of the context's expected word count, where the context has one. A rejected first header counts only
+   ``HDR_UNCORRECTABLE`` and starts the rule again. A first header on an unbound channel that needed no correction also
+   ends the desynchronized state. Sync bytes inside a payload are never searched for.
 
 Contexts
 ~~~~~~~~
@@ -200,18 +207,21 @@ keeps:
    * - line count
      - cleared by frame start, incremented by every accepted long packet
    * - expected word count
-     - the word count of the first long packet since reset or the last frame start; none until then
+     - the word count and data type of the first long packet since reset or the last frame start, replaced by those
+       of a long packet of another data type; none until then
    * - CRC errors
-     - long packets whose CRC did not match
+     - long packets whose CRC did not match (a cut packet is not counted)
    * - word count errors
-     - long packets whose word count differs from the expected word count (they are still stored)
+     - long packets of the expected data type whose word count differs from the expected word count (they are still
+       stored)
 
 Line FIFO and admission
 -----------------------
 
 Each link has a 2,048-word FIFO of 32-bit words. A packet takes one header word followed by ``ceil(WC/4)`` payload
 words, and a short packet takes one word. A packet is admitted when it has a header, if that many words are free.
-Otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A packet that starts while the previous packet is
+Otherwise it is dropped whole and counted in ``PKT_OVERFLOW``. A header word that the head register holds no longer takes a
+FIFO word. A packet that starts while the previous packet is
 still being closed (for a cut packet, while it is zero-filled) is dropped and counted there too. An admitted
 packet is visible to the output side only once it is complete. A packet whose word count needs more than 2,048 words is always dropped.
 
@@ -237,15 +247,17 @@ the new virtual channel and a new ECC), then, for a long packet, its ``WC`` payl
 payload, low byte first. The CRC is inverted when the packet carries the error mark. There is no sync byte. Short
 packets keep their data field. No packet has a gap inside it.
 
-``outM_clk`` starts at least one cycle before ``outM_valid`` rises, and runs until at least 16 cycles after the last
-byte of the last packet, so every byte, and at least two cycles with ``outM_valid`` low, are seen on its edges.
-``outM_data`` and ``outM_valid`` are undefined while ``outM_clk`` is stopped.
+``outM_clk`` starts at least one cycle before ``outM_valid`` rises, and runs for at least 16 rising edges after the one
+that launches the last byte of the last packet, so every byte, and at least two cycles with ``outM_valid`` low, are
+seen on its edges. ``outM_data`` and ``outM_valid`` are undefined while ``outM_clk`` is stopped. An output whose
+``OUT_ENABLE`` bit is low is idle once its packet has ended.
 
 Latency
 ~~~~~~~
 
 With no other traffic, the first header byte of a packet reaches ``outM_data`` no later than ``25 + ceil(WC/4)`` link
-cycles plus 16 core cycles after the rising ``link_clk`` edge that carries the packet's last byte. The scheduler's grant
+cycles plus 16 core cycles after the rising ``link_clk`` edge that carries the packet's last byte, where WC is 0 for a
+short packet. The scheduler's grant
 reaches the pad register within six core cycles of the grant.
 
 SPI
@@ -278,7 +290,8 @@ earlier. A frame that ends before its 64th clock, or with another command, has n
 bit count, so the next frame starts afresh. A read of an address that is not listed returns 0. A write to a read-only or
 unlisted address has no effect. A read that the core has not answered by the end of the turnaround, as when ``core_clk`` is
 not running, returns 0. Until that answer arrives, further frames are ignored, so reads return 0 and writes are lost.
-The late answer is dropped, and the first frame after ``core_clk`` runs again is served as usual. Consecutive frames need ``spi_cs_n`` high for at least 100 ns.
+The late answer is dropped, and the first frame that starts 1 us or more after ``core_clk`` runs again is served as
+usual. Consecutive frames need ``spi_cs_n`` high for at least 100 ns.
 
 Registers
 ---------
@@ -317,7 +330,7 @@ and by their link's reset.
      - 1:0 output M takes new packets
    * - 0x0004
      - ``BIST_CONTROL``
-     - WO
+     - WO, reads 0
      - none
      - 0 start
    * - 0x0005
@@ -400,7 +413,8 @@ Context offsets at or above ``VC_CONTEXTS`` read 0 and ignore writes. ``PKT_OVER
 holds the FIFO write side: ``rst_n``, the link reset, the datapath reset and the BIST. ``PKT_DISCARDED_N`` is
 cleared only by ``rst_n``. ``CTX_BIND``, ``REMAP`` and ``OUT_ENABLE`` are cleared only by ``rst_n``. The virtual channel of ``CTX_BIND[c]``
 should change only while the context is disabled. A change of ``CTX_BIND[c]`` applies from the next header after it
-takes effect. A read of a link's registers while ``link_clk`` is stopped returns ``0xFFFFFFFF``.
+takes effect. While ``link_clk`` is stopped, a read in a link's register block returns ``0xFFFFFFFF`` and a write there is dropped,
+except at the ``REMAP`` offsets, which work as usual.
 
 Resets
 ------
@@ -411,8 +425,9 @@ Resets
    * - Reset
      - What it does
    * - ``rst_n`` low
-     - Clears everything. On release, the core and link domains leave reset within three cycles of their clocks. An
-       SPI frame may start in the first ``spi_sclk`` cycle after ``rst_n`` rises, and is served.
+     - Clears everything. ``outM_valid`` is low and ``outM_clk`` may run while ``rst_n`` is low. On release, the core
+       and link domains leave reset within three cycles of their clocks. An SPI frame may start in the first
+       ``spi_sclk`` cycle after ``rst_n`` rises, and is served.
    * - ``spi_cs_n`` high
      - Clears the SPI bit count and shift register only. A write completed by the 64th clock still takes effect.
    * - link reset (``RESET_CONTROL`` bit N)
@@ -420,13 +435,15 @@ Resets
        frame state. Bindings and remap entries are kept. A packet of link N that an output is sending is finished.
        Then link N's FIFO is emptied. ``RESET_STATUS`` bit N is high while the FIFO is empty and its write side held.
        It rises within 1 us after the packet being sent is finished, and falls within 1 us after the bit is cleared.
-       The link then hunts for lock afresh.
+       The link then hunts for lock afresh. A bit cleared before ``RESET_STATUS`` bit N rises still lets the FIFO be
+       emptied first, and the write side stays held until then.
    * - datapath reset (``RESET_CONTROL`` bit 8)
      - The scheduler and both outputs are cleared and every FIFO is emptied. A packet being sent is cut short:
        ``outM_valid`` falls, and ``outM_clk`` keeps running for at least 16 cycles with ``outM_valid`` low. The link
-       write sides are held while the bit is set, so packets that arrive meanwhile are lost. Registers keep their
+       write sides are held while the bit is set and until their FIFOs are empty, so packets that arrive meanwhile are
+       lost. Registers keep their
        contents. ``RESET_STATUS`` bit 8 is high when every FIFO is empty and held under this bit, and bits 3:0 are
-       then high too.
+       then high too. Bit 8 rises within 1 us after the bit takes effect and falls within 1 us after it is cleared.
 
 No pin or register accepts a transfer while the logic behind it is in reset: bytes of a link under reset are ignored,
 and an output under the datapath reset sends nothing. Registers stay readable and writable in every soft reset.
@@ -436,7 +453,8 @@ Memory BIST
 
 Writing 1 to ``BIST_CONTROL`` bit 0 starts the BIST only if every link reset bit and the datapath reset bit are set
 and ``RESET_STATUS`` shows all of them held. Otherwise the start is refused and ``BIST_STATUS`` bit 2 is set. A
-refused start leaves the FIFOs and traffic untouched. An accepted start clears bit 2 and sets busy. The BIST runs
+refused start leaves the FIFOs and traffic untouched. An accepted start clears bit 2 and sets busy. An accepted start also clears done and ``BIST_FAIL`` and sets every
+pass bit. A refused start leaves them as they were. The BIST runs
 March C- on one link's two SRAMs at a time, links 0 to 3 in turn, and no other SRAM is enabled meanwhile. It
 finishes within 2 ms, clears busy, sets done and gives a pass bit for each SRAM and the first failing address. It
 empties every FIFO at the end. The soft resets stay set until software clears them.

@@ -56,7 +56,9 @@ strobe, once every nine cycles.
 The descrambler hands eight bytes per block to the parser, one byte per cycle. A flop decides a cycle ahead whether
 the next byte is non-zero, and only then opens the gates of the serializer's byte register and of the parser, so the
 zero bytes of idle blocks clock nothing behind the decoder. This relies on blocks arriving at least nine cycles
-apart while their eight bytes take eight. The register port and the bindings are clocked only while a register
+apart while their eight bytes take eight. A fall of ``valid`` is marked in the block being received at the number of
+its data bytes already in, and the serializer hands the gap to the parser with the first byte after the mark, or after
+byte 7 for a fall in the check bits. The cut thus lands where the fall came on the link. The register port and the bindings are clocked only while a register
 request is pending. The parser finds sync bytes, checks the
 header ECC, looks up the context, counts the payload, checks the CRC and keeps the per-context line state. Packets on an
 unbound or disabled channel are dropped at their header and never reach the FIFO.
@@ -327,12 +329,14 @@ Flush handshake, per link, all in the core domain except where named:
    datapath reset bit, which cuts any packet being sent).
 #. It raises ``wr_hold[N]`` at once. ``andover_core`` synchronizes it into the link domain, where it holds the FIFO
    write side in reset (pointers to zero).
-#. It stops granting link N. With ``dp_clear`` low it waits for a packet of link N being sent to finish. It then clears
+#. While ``flush_req[N]`` or ``wr_hold[N]`` is high, it stops granting link N. With ``dp_clear`` low it waits for a packet of link N being sent to finish. It then clears
    the read pointer and head register and ignores the synchronized committed pointer.
 #. ``flush_done[N]`` is high once that is done and the synchronized committed pointer reads zero. It feeds
    ``RESET_STATUS``.
-#. When ``flush_req[N]`` falls, ``wr_hold[N]`` falls in the next cycle and ``flush_done[N]`` with it, and the read side uses
-   the committed pointer again. Both pointers are zero, so the FIFO is empty and consistent.
+#. ``flush_done[N]`` falls in the cycle after ``flush_req[N]`` falls. ``wr_hold[N]`` stays high until the read side
+   is cleared and the synchronized committed pointer reads zero, whenever ``flush_req[N]`` falls, even with
+   ``link_clk`` stopped. It then falls, and the read side uses the committed pointer again. Both pointers are zero,
+   so the FIFO is empty and consistent.
 
 Clock gates sit in the unit whose flops they clock, and take the ungated clock of their tree, so the flow can place them
 beside the root. ``andover_core`` holds the four ``link_clk`` root gates, opened by an ungated flop while the link's
@@ -481,8 +485,8 @@ Throughput
 A link carries 8 data bytes in every 9 link cycles, 44.4 MB/s. A 1280-pixel RAW10 line is a 1600-byte payload with
 7 bytes of sync, header and CRC, and at least 8 idle bytes follow it, so a link at full rate sends a line every 1,817
 link cycles (36.3 us), 44.0 MB/s of payload. A 1280x800 camera at 30 fps needs 38.4 MB/s, which leaves 13% for
-blanking. An output sends one byte per core cycle, and a line costs 1,606 bytes plus at least 2 idle cycles, so it
-carries 99.5 MB/s of payload, against 88 MB/s from two links at full rate.
+blanking. An output sends one byte per core cycle, and a line costs 1,606 bytes plus 4 idle cycles, so it carries 99.4 MB/s
+of payload, against 88 MB/s from two links at full rate.
 
 Power
 -----
@@ -583,7 +587,8 @@ Size
 The plan priced a context at about 100 cells in a receiver and the remap table, so ``VC_CONTEXTS`` would move the
 total by about 400 cells a step. The first synthesis gave more. With eight contexts sign-off counted 42,949 logic cells
 (buffers and ties aside), and with four 36,736, so a context costs about 1,550 cells over the four links, of which the
-context state (frame number, line count, expected word count and two error counters, 87 flops) is most. The largest
+context state (frame number, line count, expected word count and its data type, and two error counters, 93 flops)
+is most. The largest
 units against the plan are the context tables (3,070 cells a link with eight contexts), the FIFO write sides (1,120
 cells a link) and the aligners (970 cells a link). ``VC_CONTEXTS`` is therefore set to 4, the lowest value the
 specification accepts and the one nearest 32,000 cells. The aligner's

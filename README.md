@@ -40,9 +40,9 @@ with the release's scripts on run 34's layout:
 
 ### Releases
 
-| Release | Commit | Built and signed off by | Verdict |
+| Release | Commit | Built by | Verdict |
 |---|---|---|---|
-| 1.0 | 0193b08 | run 34: `make signoff` from a clean clone, then `signoff run --release` on its build | SIGNOFF PASS (30 passed, release bars) |
+| 1.0 | 0193b08 | run 34: `make signoff` from a clean clone, then `signoff run --release` on its build | Not signed off: the project's power check fails, with idle at 22.9% and partial load at 62.6% of full load against 18% and 60%. The sign-off command gave SIGNOFF PASS (30 passed, release bars). |
 
 The tag `v1.0` on 3cfcb0b names no release. Its layout is run 23's build of 2631e02, which failed sign-off.
 
