@@ -92,7 +92,7 @@ SETTINGS_5_4_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_5_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_6_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_7_spef = EXTRACT_CAP_FACTOR=1.12
-INPUTS_6_final = flow/final.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_8_ends.odb
+INPUTS_6_final = flow/final.tcl flow/grid_notches.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_8_ends.odb
 INPUTS_6_gds = flow/gds.py flow/fill.py $(BUILD)/final/andover_chip.def
 SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
 

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 global_connect
 check_placement
+source flow/grid_notches.tcl
 
 # Each signal port is pinned on its bond pad's Metal5 alone, so that no signal net rises above the signal
 # layers. The bond pads reach from Metal2 to TopMetal2.
