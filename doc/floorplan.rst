@@ -25,24 +25,24 @@ from the synthesized netlist, and with the current RTL the numbers are:
      - Area (mm2)
    * - Eight SRAMs, 685.49 x 385.37 um each
      - 2.113
-   * - Synthesized cells of the frozen RTL (ABC buffers removed, 6,148 flops)
-     - 0.639
+   * - Synthesized cells (ABC buffers removed, 6,312 flops)
+     - 0.653
    * - Scan swap, each flop at its scan flop's size (49.0 to 63.5 um2)
-     - 0.089
+     - 0.092
    * - Clock trees, hold buffers and repair, one fifth of the cells
-     - 0.146
+     - 0.149
    * - Total at routing
-     - 2.987
+     - 3.007
 
-At 52% the core needs 2.987 / 0.52 = 5.744 mm2, a side of 2396.5 um, with its origin on the site grid at (351.84,
-351.54) in die coordinates. The pad ring, seal ring and core ring leave 17.7 um to spare on each side of the 3100 um
-die. The routed chip of run 17 reads 52.7%.
+At 52% the core needs 3.007 / 0.52 = 5.783 mm2, a side of 2404.8 um, which the flow rounds down to whole rows:
+2404.08 um, with its origin on the site grid at (348.00, 347.76) in die coordinates. The pad ring, seal ring and core
+ring leave 14.0 um to spare on each side of the 3100 um die. The routed chip of run 35 reads 52.67%.
 
 The netlist clean-up gives every tied pin a tie cell of its own, about 3,900 in all: the reset pins of the flops
 without a reset (every scan flop of the kit has one) and the SRAMs' mask and delay pins hold most of them. Once
 global placement has put the cells down, the tied pins in each 30 um square share one tie cell, up to the Liberty
 fanout limit of 8, and the pads keep their own. This removed 2,782 tie cells (about 20,000 um2) in runs 31 and 32 and took the
-routed utilization from 53.01% (run 30) to 52.66%, within the plan's 52% and its one point of room. The sharing
+routed utilization from 53.01% (run 30) to 52.66% (run 32), within the plan's 52% and its one point of room. The sharing
 comes after the placement stage's last timing command, since the timing graph does not follow these edits.
 
 Pad ring
@@ -211,7 +211,7 @@ Scan chains
 -----------
 
 The flops are swapped to scan flops at the floorplan and stitched after placement, by location, into eight
-chains of equal length. The frozen RTL has 6,148 flops, so each chain holds 768 or 769 (run 17).
+chains of equal length. The RTL has 6,312 flops, so each chain holds 789 (run 35).
 
 .. list-table::
    :header-rows: 1

@@ -619,7 +619,7 @@ reason from a report, a review finding or a failing test, and the reason goes in
 record.
 
 The square core follows from 52% utilization of cells and macros over the core. The floorplan stage computes it from
-the synthesized netlist of the frozen RTL, and 2.987 / 0.52 = 5.744 mm2 gives the side:
+the synthesized netlist, and 3.007 / 0.52 = 5.783 mm2 gives the side, rounded down to whole rows:
 
 .. list-table::
    :header-rows: 1
@@ -628,20 +628,20 @@ the synthesized netlist of the frozen RTL, and 2.987 / 0.52 = 5.744 mm2 gives th
      - Value
    * - Eight SRAMs, 685.49 x 385.37 um each
      - 2.113 mm2
-   * - Standard cells after synthesis, ABC buffers removed (6,148 flops)
-     - 0.639 mm2
+   * - Standard cells after synthesis, ABC buffers removed (6,312 flops)
+     - 0.653 mm2
    * - Scan swap, at each flop's scan twin
-     - 0.089 mm2
+     - 0.092 mm2
    * - Clock trees, hold buffers and repair, one fifth of the cells
-     - 0.146 mm2
+     - 0.149 mm2
    * - Cells and macros at routing
-     - 2.987 mm2
+     - 3.007 mm2
    * - Core side at 52%
-     - 2396.5 um, origin (351.84, 351.54) in the die
+     - 2404.08 um, origin (348.00, 347.76) in the die
    * - Die
      - 3100 um square
 
 From the die edge inwards, 70 um of seal ring, the 70 um bond pads, the 180 um pad cells, the 12 um core ring and 2 um
-of margin take 334 um a side, so the core side of 2396.5 um implies a die of at least 3064.5 um. The die stays at the
-planned 3100 um, which leaves 17.7 um of spare room a side between the core ring and the pads. The routed chip reads
-52% utilization in the final stage's area report.
+of margin take 334 um a side, so the core side of 2404.08 um implies a die of at least 3072.1 um. The die stays at the
+planned 3100 um, which leaves 14.0 um of spare room a side between the core ring and the pads. The routed chip reads
+53% utilization in the final stage's area report.

@@ -9,34 +9,25 @@ which has a 67-pad ring.
 
 <img src="doc/images/andover_routed.png" width="320" alt="Routed chip: eight SRAMs in two columns, receivers on the west and south, the scheduler and builders on the east">
 
-The picture is the routed layout of run 34 (commit 0193b08), the same layout as run 32's.
+The picture is the routed layout of run 35 (commit bfd8e76).
 
 ## Status
 
-Release 1.0 is commit 0193b08. Run 34 built it with `make signoff SIGNOFF_FLAGS=--record` from a clean clone with
-an empty home folder, on the pinned eight threads, and `signoff run signoff/andover.toml --release` then ran on the
-same build, with its own output folder. The sign-off run inside `make signoff` gave:
+The design is not signed off. The current layout, run 35, was built with `make signoff SIGNOFF_FLAGS=--record` in
+the working checkout, clean at bfd8e76, on the pinned eight threads. Its sign-off run gave:
 
     SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the release run:
-
-    SIGNOFF PASS andover: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The project's checks and views, which `make signoff` runs after sign-off, had not finished when this was written.
-Run 34's record in `runs/` gives what each part had shown.
-
 Every sign-off group passes: setup, hold, slew, capacitance, port skew and clock slew in every mode at every
-corner, DRC, LVS, equivalence, crossings, the gate simulation of every bench run on the final netlist, the grid,
-routing, antennas, sign-off's IR check, coverage, the mutants and the comparison with the recorded figures. Run 34
-rebuilt run 32's layout byte for byte (the databases, the final DEF and the netlist have the same sha256), so the
-layout figures below are those of run 32 as well. In run 32 every project check passed but one, the idle and
-partial-load power ratios, which stay open in `signoff/pending`; the power and IR checks gave the same figures again
-with the release's scripts on run 34's layout:
+corner, DRC, LVS, equivalence, crossings, the gate simulation of every bench run on both netlists, the grid,
+routing, antennas, sign-off's IR check, coverage and the mutants. Every project check on the same layout passes but
+one. The idle and partial-load power ratios fail and stay open in `signoff/pending`:
 
-| Item | Best figure (run 34) | Limit | What limits it |
+| Item | Best figure | Limit | What limits it |
 |---|---|---|---|
-| Idle and partial-load power | 22.9% and 62.6% of 25.29 mW at full load | 18% and 60% | The clock trees draw more than half of the power in every workload. The part that runs at idle is common to all three: the ungated `core_clk` net (69 buffers and 1.07 mW for 63 scattered flops) and the four link branches, open while the receivers hold lock. Three attempts failed (runs 18 to 20): the ungated flops beside their roots (global routing overflowed), tree settings with a gate on the test branch and `link_clk` at the southwest corner (24.2%), and the ungated link flops beside their root (23.9%). About 1.5 mW must come off the idle power, which needs a change of the clock architecture. |
+| Idle and partial-load power | 22.9% and 62.6% of 25.29 mW at full load (run 32); 23.7% and 63.6% of 24.93 mW on the current layout (run 35) | 18% and 60% | The clock trees draw more than half of the power in every workload. The part that runs at idle is common to all three: the ungated `core_clk` net (69 buffers and 1.07 mW for 63 scattered flops) and the four link branches, open while the receivers hold lock. Three attempts failed (runs 18 to 20): the ungated flops beside their roots (global routing overflowed), tree settings with a gate on the test branch and `link_clk` at the southwest corner (24.2%), and the ungated link flops beside their root (23.9%). About 1.5 mW must come off the idle power, which needs a change of the clock architecture. |
+
+No clean-clone build or `signoff run --release` has been made of run 35's layout, so there is no release after 1.0.
 
 ### Releases
 
@@ -49,12 +40,9 @@ The tag `v1.0` on 3cfcb0b names no release. Its layout is run 23's build of 2631
 ### Mutants that survive
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic. The bench catches 26 of
-the 30 when the tool's proof of mutant 4 does not finish in time, as in all five runs of the check made for this
-release (run 34's two included), and it would catch 27 once that proof finishes. It catches 17 of the 20 in control logic. The `start_resets` part of
-the `stopped_resets` run catches mutants 8 and 105: it times a datapath reset and each link reset alone to reach
-the FIFO write side in the cycle after a packet's start, and sets and clears the datapath reset while `link_clk` is
-stopped and two FIFOs hold a line. Each of the two was seen to fail that run before the case was committed. No
-bench run reaches the survivors below:
+the 30 when the tool's proof of mutant 4 does not finish in time, as in every run of the check on run 35's RTL, and
+it would catch 27 once that proof finishes. It catches 16 of the 20 in control logic. No bench run reaches the
+survivors below:
 
 | Mutant | Change | Why no bench run sees it |
 |---|---|---|
@@ -63,9 +51,10 @@ bench run reaches the survivors below:
 | 23 | bit 0 of link 3's quiet counter stuck at 0 (`rtl/andover_core.sv:216`) | The link's root gate then never closes while the link is held. Every flop behind the gate keeps its held value, so only power changes at the pins. The RTL's two assertions on the gate enable do catch it: a copy of the RTL with this change fails the second one in the `resets` and `stopped_resets` runs. The mutants check runs the RTL without assertions, though, and sign-off's design check keeps the bench from reaching inside the design. |
 | 25 | stage 2 of bit 9 of link 2's committed-pointer synchronizer loses its reset (`rtl/sync_2ff.sv:14`) | Only the chip reset resets this synchronizer. While the core domain is in reset every clock gate is held open, and `reset_sync` releases the domain two `core_clk` edges after `rst_n` rises, so stage 2 has already taken stage 1's reset value. In test mode `rst_n` acts directly, but the outputs then carry scan data, and a reset pulse with `test_mode` low must come before operation. |
 | 92 (control) | output 1's free flag stuck at 1 in link 3's read-side wake (`rtl/line_sched.sv:148`) | Link 3's read-side gate then opens while its head waits on a busy output 1. A grant still needs the output idle (`grant_now`), so only clock edges are added. |
+| 105 (control) | link 1's `drain_due` stuck at 1 (`rtl/read_channel.sv:227`) | During a flush the read pointer then steps every cycle instead of every other one, and may pass the committed pointer. A flush now always runs until the committed pointer reads zero and then clears the read pointer, with the write side held throughout, so the steps on the way are never used. Since that change the drain decides nothing that the pins or registers show; it was left in place. |
 | 97, 106 (control) | the parser's gate request stuck at 1 on links 3 and 2 (`rtl/packet_parser.sv:283`) | The parser's clock gate stays open. The request rises a cycle ahead of every change of the parser's state, so on the added edges its flops load the values they hold. |
 
-The reasons for 16, 25, 92, 97 and 106 come from reading the RTL and the macro model, and each of these mutants
+The reasons for 16, 25, 92, 97, 105 and 106 come from reading the RTL and the macro model, and each of these mutants
 passed every bench run in sign-off's check.
 
 ### Design history
@@ -75,7 +64,10 @@ of 2396.5 um for 52% utilization inside the 3.1 mm die. The RTL changed since fo
 check: a gate on the test branch of `core_clk` for idle power (power check), a read-side flush that empties a FIFO
 when a reset is set and cleared while `link_clk` is stopped (bench run `stopped_resets`, then sign-off setup in run
 21), and assertions on the link root gate's enable. The header ECC check and the parser's reset were also rewritten
-without repeated code, and each was proven equivalent to its old form. Runs 24 to 34 record the layout work that
+without repeated code, and each was proven equivalent to its old form. After release 1.0, three data-path faults
+were mended (bench run `valid_falls`): a fall of `valid` now cuts where it came in a block, a flush runs to its end
+even if its reset bit is cleared early, and a word count is compared only with one of the same data type. The 160
+added flops grew the core to 2404.08 um (run 35). Runs 24 to 34 record the layout work that
 followed, the failed runs too: shared tie cells took utilization from 53.01% to 52.66%, and a last stage at single
 endpoints puts delay cells where hold is still short after the setup repairs.
 
@@ -83,44 +75,44 @@ endpoints puts delay cells where hold is still short after the setup repairs.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.182 ns | sign-off `slack`, run 34, 0193b08 |
-| Hold, every mode | no negative slack | met, worst +0.073 ns (`shift`, fast corner) | sign-off `slack`, run 34, 0193b08 |
-| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met | sign-off `slack`, run 34, 0193b08 |
-| Clock-pin slew, typical | 150 ps | met | sign-off `clocks`, run 34, 0193b08 |
-| Port skew, `link_clk` | 0.6 ns from the mean | met | sign-off `clocks`, run 34, 0193b08 |
-| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.15 ns slow, 0.87 typical, 0.70 fast | sign-off `clocks`, run 34, 0193b08 |
-| Slew and capacitance | Liberty and SDC limits | met | sign-off `electrical`, run 34, 0193b08 |
-| DRC | clean | clean (863 rules) | sign-off `drc`, run 34, 0193b08 |
-| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 34, 0193b08 |
-| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.16%, VSS 0.12%) | sign-off `ir`, run 34, 0193b08 |
-| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.89%, VSS 0.42% | `make ir-check`, run 32, ddbda2b (same layout) |
-| Scan shift through every chain | every bit at its cycle | 8 chains of 769 flops, 17 lockup latches, no mismatch | `make scan-check`, run 32, ddbda2b (same layout) |
-| Idle standard-cell power | at most 18% of full load | 22.9% of 25.29 mW (open) | `make power-check`, routed netlist, run 32, ddbda2b (same layout) |
-| Partial-load standard-cell power | at most 60% of full load | 62.6% (open) | `make power-check`, routed netlist, run 32, ddbda2b (same layout) |
-| Flops behind a clock gate | at least 90% | 98.4% (6,051 of 6,152 flops) | `make gating-check`, run 32, ddbda2b (same layout) |
-| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 32, ddbda2b (same layout) |
-| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 32, ddbda2b (same layout) |
-| Utilization | 52%, one point of room | 52.66% routed | `make utilization`, run 32, ddbda2b (same layout) |
-| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 34, 0193b08 |
-| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 42,901 with 4 contexts | sign-off `size`, run 34, 0193b08 |
-| Line and branch coverage | 90% each | 99.2%, 98.3% | sign-off `coverage`, run 34, 0193b08 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30, mutant 4 undecided), 85% (17 of 20) | sign-off `mutants`, run 34, 0193b08 |
-| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 32, ddbda2b (same layout) |
+| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.167 ns | sign-off `slack`, run 35, bfd8e76 |
+| Hold, every mode | no negative slack | met, worst +0.090 ns (`shift` and `capture`, typical corner) | sign-off `slack`, run 35, bfd8e76 |
+| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met | sign-off `slack`, run 35, bfd8e76 |
+| Clock-pin slew, typical | 150 ps | met | sign-off `clocks`, run 35, bfd8e76 |
+| Port skew, `link_clk` | 0.6 ns from the mean | met | sign-off `clocks`, run 35, bfd8e76 |
+| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.11 ns slow, 0.83 typical, 0.67 fast | sign-off `clocks`, run 35, bfd8e76 |
+| Slew and capacitance | Liberty and SDC limits | met | sign-off `electrical`, run 35, bfd8e76 |
+| DRC | clean | clean (863 rules) | sign-off `drc`, run 35, bfd8e76 |
+| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 35, bfd8e76 |
+| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.12%, VSS 0.11%) | sign-off `ir`, run 35, bfd8e76 |
+| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.87%, VSS 0.40% | `make ir-check`, run 35, bfd8e76 |
+| Scan shift through every chain | every bit at its cycle | 8 chains of 789 flops, 17 lockup latches, no mismatch | `make scan-check`, run 35, bfd8e76 |
+| Idle standard-cell power | at most 18% of full load | 23.7% of 24.93 mW (open) | `make power-check`, routed netlist, run 35, bfd8e76 |
+| Partial-load standard-cell power | at most 60% of full load | 63.6% (open) | `make power-check`, routed netlist, run 35, bfd8e76 |
+| Flops behind a clock gate | at least 90% | 98.4% (6,211 of 6,312 flops) | `make gating-check`, run 35, bfd8e76 |
+| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 35, bfd8e76 |
+| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 35, bfd8e76 |
+| Utilization | 52%, one point of room | 52.67% routed | `make utilization`, run 35, bfd8e76 |
+| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 35, bfd8e76 |
+| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 41,666 with 4 contexts | sign-off `size`, run 35, bfd8e76 |
+| Line and branch coverage | 90% each | 99.0%, 98.0% | sign-off `coverage`, run 35, bfd8e76 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30, mutant 4 undecided), 80% (16 of 20) | sign-off `mutants`, run 35, bfd8e76 |
+| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 35, bfd8e76 |
 
 ### Power and IR drop of the three workloads
 
-Final netlist of run 32, which run 34 rebuilt unchanged, with its parasitics at the typical corner, in each workload's window of the bench run. The
+Final netlist of run 35, with its parasitics at the typical corner, in each workload's window of the bench run. The
 SRAM and pad figures rest on their Liberty views alone, so they are estimates. The IR drop is the static drop of
 each core rail from the supply pads, for the power of the window, scaled where the row says so. The worst VDD drop
-in every row sits at one `core_clk` tree buffer near (2096, 1444) um, where run 23 read about half as much.
+under load sits at a scheduler clock gate near (2093, 1705) um, and at idle at a `core_clk` tree buffer.
 
 | Workload | Standard cells (mW) | Of full load | SRAMs (mW, estimate) | Pads (mW, estimate) | IR drop VDD | IR drop VSS |
 |---|---|---|---|---|---|---|
-| Full load | 25.29 | 100.0% | 0.783 | 92.9 | 0.71% | 0.33% |
-| Partial load | 15.84 | 62.6% | 0.393 | 46.2 | 0.60% | 0.27% |
-| Idle | 5.80 | 22.9% | 0.005 | 0.1 | 0.51% | 0.21% |
-| Full load x1.25 (limit 2%) | | | | | 0.89% | 0.42% |
-| Memory BIST, link 0's pair | | | | | 0.61% | 0.49% |
+| Full load | 24.93 | 100.0% | 0.783 | 92.9 | 0.69% | 0.32% |
+| Partial load | 15.85 | 63.6% | 0.393 | 46.2 | 0.34% | 0.24% |
+| Idle | 5.90 | 23.7% | 0.005 | 0.1 | 0.19% | 0.14% |
+| Full load x1.25 (limit 2%) | | | | | 0.87% | 0.40% |
+| Memory BIST, link 0's pair | | | | | 0.40% | 0.43% |
 
 ## Building and testing
 
@@ -141,7 +133,7 @@ because placement, the trees and routing come out differently at another thread 
 rebuilt run 31's layout stage by stage, and run 34 rebuilt run 32's byte for byte. The GDS is written without
 timestamps, so two builds of one commit give the same file: run 34 and a build of the same sources in the working
 checkout wrote GDS files with the same sha256. `make signoff` rebuilds the chip from the RTL to GDS in `build/andover` (40
-minutes of wall time in run 32, 209 minutes in run 34 on this machine), runs `signoff run signoff/andover.toml`, the
+minutes of wall time in run 32, 209 minutes in run 34 on a slower machine, 95 minutes in run 35), runs `signoff run signoff/andover.toml`, the
 project's own checks on the final netlist, SPEF and database, and writes and reads back the hand-off views. Each OpenROAD stage saves its database and
 reruns only when the content of its inputs changes. The own checks, which `make checks-bad` also runs on their
 hand-made bad inputs, are:
