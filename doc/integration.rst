@@ -525,5 +525,5 @@ passed) and is not signed off for the same reason, with idle at 23.7% and partia
      - 60%
 
 The power ratios are a limit of the current clock trees, which draw more than half of the power in every workload.
-At the pins they mean 1.25 mW more at idle, and 0.67 mW more under partial load, than the specification's
+At the pins they mean 1.41 mW more at idle, and 0.89 mW more under partial load (run 35), than the specification's
 ratios allow.
