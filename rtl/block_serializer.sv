@@ -60,7 +60,7 @@ module block_serializer (
 
   clock_gate u_gap_gate (
     .clk_in      (clk),
-    .enable      (fall | block_ready),
+    .enable      (fall | (block_ready & ((rx_marks != 8'd0) | (block_marks != 8'd0)))),
     .test_enable (test_enable),
     .clk_out     (gap_clk)
   );

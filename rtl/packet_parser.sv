@@ -3,7 +3,8 @@
 // virtual channel up in the context table. A header of a bound context starts a packet whose payload bytes and CRC
 // result go to the line FIFO, and a header of an unbound channel is skipped by its word count. After a rejected or
 // damaged header, or a cut packet, the parser waits for eight zero bytes in a row and then takes only a header that
-// needed no correction and whose data type and word count match its context's expected ones.
+// needed no correction and, for a long packet of its context's expected data type, only one with the expected word
+// count.
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -117,8 +118,8 @@ module packet_parser (
   assign header_long = (header_dt[5:4] != 2'b00);
   assign lookup_vc   = {header_data[25:24], header_data[7:6]};
 
-  assign expected_mismatch = header_long & lookup_hit & lookup_has_expected &
-                             ((header_wc != lookup_expected) | (header_dt != lookup_expected_dt));
+  assign expected_mismatch = header_long & lookup_hit & lookup_has_expected & (header_dt == lookup_expected_dt) &
+                             (header_wc != lookup_expected);
   assign header_reject     = ecc_uncorrectable | header_bad | stream_bad |
                              (first_header & (ecc_corrected | expected_mismatch));
 

@@ -78,8 +78,6 @@ module read_channel #(
   logic        wr_hold_next;
   logic        flush_clear;
   logic        flush_reset;
-  logic        flush_drain;
-  logic        drain_due;
   logic        advance;
   logic [11:0] rd_ptr_next;
   logic [10:0] head_words;
@@ -166,16 +164,12 @@ module read_channel #(
   assign wr_hold_next = flush_req | (wr_hold & ~(cleared & (commit_gray == 12'd0)));
   assign flush_clear = flushing & ~busy;
 
-  // A flush clears the read pointer only once the write side has cleared its committed pointer. Until then the read
-  // pointer steps up to the committed pointer, so the pair stays in order while the write side has yet to take the
-  // hold. Each step is decided a cycle ahead, from pointers that did not move in that cycle, which keeps the pointer
-  // compare out of the loop to the next read address.
+  // The read pointer is cleared once the committed pointer reads zero, while the write side is still held
   assign flush_reset = flush_clear & (commit_gray == 12'd0);
-  assign flush_drain = drain_due & flush_clear & ~flush_reset;
 
   assign rd_enable = fetch_request | pop_accept;
   assign rd_addr = rd_ptr[10:0];
-  assign advance = rd_enable | discard_step | flush_drain;
+  assign advance = rd_enable | discard_step;
   assign rd_ptr_next = rd_ptr + 12'd1;
 
   assign head_ready = head_valid & ~busy & ~discarding & head_enabled & ~flushing;
@@ -187,7 +181,7 @@ module read_channel #(
 
   // Gate opening: a read needs three more edges to reach rd_data, the head loads on the fourth
   assign active = fetch_request | read_issued | fetch[1] | (busy & pop_ready) | discard_active | (head_ready & wake)
-                | (flush_clear & ~cleared) | (flush_clear & ~flush_reset & ahead);
+                | (flush_clear & ~cleared);
   assign clocked = gate_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,14 +211,6 @@ module read_channel #(
     end else if (advance) begin
       rd_ptr <= rd_ptr_next;
       rd_ptr_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
-    end
-  end
-
-  always_ff @(posedge rd_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_due <= 1'b0;
-    end else begin
-      drain_due <= flush_clear & ~flush_reset & ahead & ~drain_due;
     end
   end
 
