@@ -555,7 +555,9 @@ class LinkRx:
         ctx = self.lookup(vc)
         if self.desync:
             expected = self.contexts[ctx].expected if ctx is not None else None
-            if outcome == "corrected" or (is_long(dt) and expected is not None and (dt, field) != expected):
+            # A long header of another data type passes here and takes over the expected word count below.
+            wrong_count = expected is not None and expected[0] == dt and expected[1] != field
+            if outcome == "corrected" or wrong_count:
                 self.counters["HDR_UNCORRECTABLE"] += 1
                 self.enter_desync()
                 return
