@@ -2590,19 +2590,76 @@ def embedded_data():
     return sc
 
 
+def type_changes():
+    sc = Scenario("type_changes", 23)
+    sc.start()
+    standard_routes(sc, links=(0, 2))
+    begin = max(sc.cursor + 300, 3000)
+
+    # The sync byte ends a clean block and the flagged byte sits in the next one, which holds the header, so the
+    # header alone is lost.
+    def lost_line(link, byte, note):
+        tx = sc.tx[link]
+        line = sc.line(link, link, gap=8 + (7 - len(tx.data) - 8) % 8, note=note)
+        assert line.sync_index % 8 == 7
+        index = line.sync_index + 1 + byte
+        tx.flag(index // 8, index % 8)
+        return line
+
+    def embedded(link, frame):
+        payload = avoid_sync_in_crc(pixel_payload(160, [link, 1, 14, 14, frame]))
+        return sc.tx[link].packet(link, EMBEDDED, 160, payload, note="embedded data")
+
+    # link 0: embedded data, then the first line's header lost
+    sc.idle_until(0, begin)
+    sc.short(0, 0, FRAME_START, 0x0041, note="frame start")
+    embedded(0, 1)
+    lost_line(0, 0, "data identifier flagged in error")
+    for _ in range(6):
+        sc.line(0, 0, note="line after the lost header")
+    sc.short(0, 0, FRAME_END, 0x0041, note="frame end")
+    sc.tx[0].idle(64)
+
+    # link 2: a line's header lost, then embedded data. It starts once link 0's frame is over, so a run that stops
+    # at its first error reports link 0 first.
+    sc.idle_until(2, sc.record_estimate(0, len(sc.tx[0].data)) + 300)
+    sc.short(2, 2, FRAME_START, 0x0042, note="frame start")
+    for _ in range(3):
+        sc.line(2, 2, note="line ahead of the lost header")
+    lost_line(2, 3, "ECC byte flagged in error")
+    embedded(2, 2)
+    last = sc.short(2, 2, FRAME_END, 0x0042, note="frame end")
+    sc.tx[2].idle(64)
+    end = sc.record_estimate(2, len(sc.tx[2].data)) + 300
+    for link in range(4):
+        sc.idle_until(link, end)
+    sc.render()
+
+    sc.wait_pos(2, last.first_record, "link 2 ends its frame")
+    sc.drain()
+    for link in (0, 2):
+        sc.read(link_register(link, "LINK_STATUS"), 1, 3, f"link {link} locked and in sync")
+        sc.counters(link, ("BLOCKS_UNCORRECTABLE", "BYTE_ERRORS", "HDR_UNCORRECTABLE", "PKT_UNBOUND",
+                           "PKT_OVERFLOW"))
+        sc.context_state(link, 0)
+    sc.end()
+    return sc
+
+
 SCENARIOS = {
     "full_load": full_load, "partial_load": partial_load, "idle": idle, "remap": remap,
     "link_errors": link_errors, "overflow": overflow, "contexts": contexts, "resets": resets, "spi": spi,
     "mbist": mbist, "counters": counters, "scheduler": scheduler, "held_pins": held_pins, "reset_edges": reset_edges,
     "context_enables": context_enables, "clock_stops": clock_stops, "stopped_resets": stopped_resets,
     "stopped_edges": stopped_edges, "start_resets": start_resets, "valid_falls": valid_falls,
-    "early_clears": early_clears, "embedded_data": embedded_data,
+    "early_clears": early_clears, "embedded_data": embedded_data, "type_changes": type_changes,
 }
 
 # cases that run on in another case's bench run, after it
 HOSTS = {"counters": "link_errors", "scheduler": "remap", "held_pins": "resets", "reset_edges": "held_pins",
          "context_enables": "contexts", "clock_stops": "spi", "stopped_edges": "reset_edges",
-         "start_resets": "stopped_resets", "early_clears": "valid_falls", "embedded_data": "early_clears"}
+         "start_resets": "stopped_resets", "early_clears": "valid_falls", "embedded_data": "early_clears",
+         "type_changes": "embedded_data"}
 
 
 def summary(scenario, outputs):
