@@ -94,11 +94,13 @@ rows CR-1 to CR-6.
        the time and a false long packet swallows many good lines.
      - serious
      - After a lost header the parser ignores sync bytes until eight zero bytes in a row, and then accepts only an
-       uncorrected header whose data type and word count match the context's expected count. Each context keeps its
-       expected count with the data type it came from, and a long packet of another data type replaces both.
+       uncorrected header. A long one of the context's expected data type must also carry the expected word count.
+       Each context keeps its expected count with the data type it came from, and a long packet of another data type
+       replaces both.
      - bench ``link_errors``: a double error in a header block with sync bytes in the payload costs one line; bench
        ``valid_falls``, its ``embedded_data`` part: one lost header in a frame that opens with embedded data costs
-       one line
+       one line; its ``type_changes`` part: a lost line header after embedded data, and a lost line header ahead of
+       closing embedded data, each cost only that packet
    * - R2-2
      - Raising ``spi_cs_n`` right after the 64th clock cleared the address and data of a write still crossing to the
        core.

@@ -185,8 +185,9 @@ Parser rules
    parser is then desynchronized.
 #. After reset, a link reset, a lock loss, a rejected header, an uncorrectable block that holds any header byte, or a
    cut packet, the parser is desynchronized. It ignores sync bytes until it has seen eight zero bytes in a row. The first header after that is
-   accepted only if it needed no correction and, for a long packet, only if its data type and word count equal those
-   of the context's expected word count, where the context has one. A rejected first header counts only
+   accepted only if it needed no correction and, for a long packet, only if its word count equals the context's
+   expected word count of the same data type, where the context has one. A first long header of another data type is
+   accepted, and its data type and word count replace the expected ones. A rejected first header counts only
    ``HDR_UNCORRECTABLE`` and starts the rule again. A first header on an unbound channel that needed no correction also
    ends the desynchronized state. Sync bytes inside a payload are never searched for.
 

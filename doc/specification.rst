@@ -58,7 +58,8 @@ the next byte is non-zero, and only then opens the gates of the serializer's byt
 zero bytes of idle blocks clock nothing behind the decoder. This relies on blocks arriving at least nine cycles
 apart while their eight bytes take eight. A fall of ``valid`` is marked in the block being received at the number of
 its data bytes already in, and the serializer hands the gap to the parser with the first byte after the mark, or after
-byte 7 for a fall in the check bits. The cut thus lands where the fall came on the link. The register port and the bindings are clocked only while a register
+byte 7 for a fall in the check bits. The cut thus lands where the fall came on the link. The marks are clocked on a
+fall, and at a block's end only while a mark is set, so a link with no falls clocks none of them. The register port and the bindings are clocked only while a register
 request is pending. The parser finds sync bytes, checks the
 header ECC, looks up the context, counts the payload, checks the CRC and keeps the per-context line state. Packets on an
 unbound or disabled channel are dropped at their header and never reach the FIFO.

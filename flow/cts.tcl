@@ -28,8 +28,9 @@ foreach clock {link_clk spi_sclk} {
 }
 
 # Each mux goes beside its pad and each root gate beside its root, so that the gates cut in ahead of the tree.
-# The ungated link_clk flops go beside the mux too, because near the FIFO channels they spread the root net over
-# the core and the tree builder cloned the mux there, which made the capture flops 1.5 ns late. The ungated
+# The ungated link_clk flops and scan lockup latches go beside the mux too, because near the FIFO channels they
+# spread the root net over the core and the tree builder cloned the mux there, which made the capture flops 1.5 ns
+# late. A latch left behind in the east region drew a 45-buffer tree that runs in every workload. The ungated
 # core_clk flops stay in place, because moved beside the pad they overflowed global routing there.
 set core [$block getCoreArea]
 proc beside {inst point} {
@@ -57,19 +58,124 @@ dict for {clock root} $roots {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set cell [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
+    if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} {
       continue
     }
     if {[string match sg13g2_slgcp_* $cell]} {
       beside $inst $point
       incr gates
-    } elseif {$clock eq "link_clk" && [string match sg13g2_*df* $cell]} {
+    } elseif {$clock eq "link_clk" && ([string match sg13g2_*df* $cell] || [string match sg13g2_dllrq_* $cell])} {
       beside $inst $point
       incr registers
+
+      # A latch's RESET_B tie goes with it
+      if {[string match sg13g2_dllrq_* $cell]} {
+        foreach tie_pin [[[$inst findITerm RESET_B] getNet] getITerms] {
+          if {[$tie_pin isOutputSignal]} {
+            beside [$tie_pin getInst] $point
+          }
+        }
+      }
     }
   }
   puts "CTS: $clock tree from [$driver getName], $gates root gates and $registers ungated registers beside it"
 }
+
+# Register port and wake flops on the link root gates' own nets
+# These nets run in every workload, and the tree builder spans its tree over the box of all their registers. The
+# register port's request synchronizer and the FIFO write side's wake flop are placed by their partners at the
+# register bank and the FIFO, up to 1.3 mm from the receiver, which stretched each branch over a millimetre of
+# buffers. They go beside the median of the receiver's own registers on that net. The synchronizer has the
+# crossing's 10 ns to its source and the wake flop a whole link cycle to its gate.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set far_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core/g_link\\\[[0-3]\\\]\.u_link_gate\.u_cell$} [$inst getName]]} {
+    continue
+  }
+  set receiver {}
+  set outside {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set register [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {[./]u_reg_port\.|[./]u_fifo\.} [$register getName]]} {
+      lappend outside $register
+    } else {
+      lappend receiver [center $register]
+    }
+  }
+  set middle [list [median [lmap point $receiver {lindex $point 0}]] [median [lmap point $receiver {lindex $point 1}]]]
+  foreach register $outside {
+    beside $register $middle
+    incr far_moved
+  }
+}
+puts "CTS: $far_moved register port and wake flops moved beside their receivers"
+
+# Ungated core_clk registers with room to move
+# The ungated core_clk net also runs in every workload, and its registers lie over the scheduler, register bank
+# and BIST, up to a millimetre apart. Those with more than 6 ns of setup slack on their input and output with ideal
+# clocks, which in run 35 still kept 3.5 ns after routing, go beside the median of the others when they lie more than 300 um
+# from it. Both stages of a synchronizer move or neither does. The rest carry the channels' flush and visibility
+# state and the core reset, and stay by their logic.
+estimate_parasitics -placement
+set core_root_net [lindex [dict get $roots core_clk] 1]
+set ungated {}
+foreach iterm [$core_root_net getITerms] {
+  set register [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match sg13g2_*df* [[$register getMaster] getName]]} {
+    set cell [get_cells [$register getName]]
+    set input_slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == D"] slack_max]
+    set output_slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == Q"] slack_max]
+    dict set ungated $register [expr {$input_slack > 6.0 && $output_slack > 6.0}]
+  }
+}
+proc ungated_neighbours {register} {
+  global ungated
+  set neighbours {}
+  foreach pin {D Q} {
+    foreach iterm [[[$register findITerm $pin] getNet] getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $register && [dict exists $ungated $other]} {
+        lappend neighbours $other
+      }
+    }
+  }
+  return $neighbours
+}
+set settled 0
+while {!$settled} {
+  set settled 1
+  dict for {register movable} $ungated {
+    if {$movable} {
+      foreach other [ungated_neighbours $register] {
+        if {![dict get $ungated $other]} {
+          dict set ungated $register 0
+          set settled 0
+        }
+      }
+    }
+  }
+}
+set staying [lmap register [dict keys $ungated] {expr {[dict get $ungated $register] ? [continue] : [center $register]}}]
+set middle [list [median [lmap point $staying {lindex $point 0}]] [median [lmap point $staying {lindex $point 1}]]]
+set spread_limit [expr {round(300 * $dbu)}]
+set core_moved 0
+dict for {register movable} $ungated {
+  if {$movable && [distance [center $register] $middle] > $spread_limit} {
+    beside $register $middle
+    incr core_moved
+  }
+}
+puts "CTS: $core_moved ungated core_clk registers moved beside the other [llength $staying]"
 detailed_placement
 check_placement
 
@@ -90,10 +196,11 @@ check_placement
 
 # Clusters of 8 follow the kit's fanout limit. No non-default rule is applied, because repair after a tree with
 # one stopped on ODB-0445. Gates and macros are not balanced against the registers of their net and no dummy
-# loads are added, because both would put cells that toggle at idle on the always-on nets.
+# loads are added, because both would put cells that toggle at idle on the always-on nets. Long runs get a buffer
+# every 200 um rather than 100, which took a fifth of the buffers off the always-running branches at the tree stage.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none -delay_buffer_derate 0.0 -dont_use_dummy_load
 
 proc clock_driver {net} {
@@ -226,9 +333,170 @@ proc along_path {origin target along order} {
   set rise [expr {$along - abs($dx)}]
   return [list $x1 [expr {$y0 + ($y1 < $y0 ? -$rise : $rise)}]]
 }
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+
+# Always-running trees
+# The tree builder spans an H-tree over the box of a net's sinks and ends it in clusters of about four. On the
+# ungated core_clk net, 63 registers spread over 600 by 1,000 um took some 40 buffers, each link root gate's
+# registers another 20 to 30 and its 13 second-level gates six more, and the aligner's window gate seven for 24
+# sinks, all of which run in every workload. The same holds for the root gates' own nets, the ungated link_clk
+# registers, and the receivers' block and status gates, which run on every block at idle. We take each such subtree out below its first buffer, hang its sinks
+# on leaves of at most eight, found by halving the group along its longer side, and the leaves on branch buffers of
+# at most four where there are more than eight. Delay cells ahead of the subtree's first buffer bring the mean
+# arrival back within 0.15 ns of the old one, so the sinks keep their timing against the rest of the tree.
+# Inverters ahead of falling-edge registers and scan lockup latches count as registers.
+proc split_group {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_group [lrange $sorted $half end] $limit]]
 }
+proc group_center {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+  return [free_point [list $x $y]]
+}
+proc mean_pin_arrival {pins} {
+  set arrivals [lmap pin $pins {
+    set sta_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    expr {min([get_property $sta_pin arrival_max_rise], [get_property $sta_pin arrival_max_fall])}
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Buffers and sinks below a buffer, and whether any sink is not one of the given cells
+proc subtree {top patterns} {
+  set pending [list [[$top findITerm X] getNet]]
+  set buffers {}
+  set sinks {}
+  set foreign 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [[$load getInst] getMaster]
+      if {[string match sg13g2_buf_* [$cell getName]]} {
+        lappend buffers [$load getInst]
+        lappend pending [[[$load getInst] findITerm X] getNet]
+      } else {
+        set allowed 0
+        foreach pattern $patterns {
+          if {[string match $pattern [$cell getName]]} {
+            set allowed 1
+          }
+        }
+        if {$allowed} {
+          lappend sinks $load
+        } else {
+          set foreign 1
+        }
+      }
+    }
+  }
+  return [list $buffers $sinks $foreign]
+}
+
+proc rebuild_tree {root_net prefix patterns} {
+  # First buffer, top down, whose subtree holds only the given sinks
+  set top NULL
+  set pending [list $root_net]
+  while {$top eq "NULL" && [llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$top ne "NULL" || ![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [subtree $inst $patterns] buffers sinks foreign
+      if {!$foreign && [llength $sinks] > 8} {
+        set top $inst
+      } else {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {$top eq "NULL"} {
+    error "CTS: no subtree of $patterns alone below [$root_net getName]"
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set old_arrival [mean_pin_arrival $sinks]
+
+  # Take the subtree out and rebuild it
+  set top_net [[$top findITerm X] getNet]
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $top_net
+  }
+  set leaves 0
+  set branch_pins {}
+  foreach group [split_group [lmap pin $sinks {list $pin {*}[lrange [$pin getAvgXY] 1 2]}] 8] {
+    lassign [buffer_loads $top_net [lmap item $group {lindex $item 0}] sg13g2_buf_8 ${prefix}_leaf_$leaves \
+      [group_center $group]] leaf leaf_net
+    $leaf_net setSigType CLOCK
+    lappend branch_pins [list [$leaf findITerm A] {*}[center $leaf]]
+    incr leaves
+  }
+  set branches 0
+  if {[llength $branch_pins] > 8} {
+    foreach group [split_group $branch_pins 4] {
+      lassign [buffer_loads $top_net [lmap item $group {lindex $item 0}] sg13g2_buf_16 ${prefix}_branch_$branches \
+        [group_center $group]] branch branch_net
+      $branch_net setSigType CLOCK
+      incr branches
+    }
+  }
+  estimate_parasitics -placement
+  set new_arrival [mean_pin_arrival $sinks]
+  set delays 0
+  while {$old_arrival - $new_arrival > 0.15 && $delays < 8} {
+    set top_input [$top findITerm A]
+    set master [expr {$old_arrival - $new_arrival > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    lassign [buffer_loads [$top_input getNet] [list $top_input] $master ${prefix}_delay_$delays [center $top]] \
+      delay delay_net
+    $delay_net setSigType CLOCK
+    incr delays
+    estimate_parasitics -placement
+    set new_arrival [mean_pin_arrival $sinks]
+  }
+  puts [format "CTS: %d sinks below %s on %d leaves and %d branches, %d delay cells, mean arrival %.3f ns, was %.3f ns" \
+    [llength $sinks] [$top getName] $leaves $branches $delays $new_arrival $old_arrival]
+}
+
+set registers {sg13g2_*df* sg13g2_dllrq_* sg13g2_inv_*}
+set gates {sg13g2_slgcp_*}
+rebuild_tree $core_root_net ungated $registers
+rebuild_tree $core_root_net core_gates $gates
+rebuild_tree [lindex [dict get $roots link_clk] 1] link_ungated $registers
+proc gated_net {name} {
+  global block
+  return [[[$block findInst $name] findITerm GCLK] getNet]
+}
+foreach link {0 1 2 3} {
+  set receiver "u_core/g_link\\\[$link\\\].u_rx"
+  set gate_net [gated_net "u_core/g_link\\\[$link\\\].u_link_gate.u_cell"]
+  rebuild_tree $gate_net link${link}_registers $registers
+  rebuild_tree $gate_net link${link}_gates $gates
+  set window_net [gated_net $receiver/u_align/u_window_gate.u_cell]
+  rebuild_tree $window_net link${link}_window $registers
+  rebuild_tree $window_net link${link}_slots $gates
+  rebuild_tree [gated_net $receiver/u_block_gate.u_cell] link${link}_block $registers
+  rebuild_tree [gated_net $receiver/u_status_gate.u_cell] link${link}_status $registers
+}
+detailed_placement
 
 set repeaters 0
 set repeated_nets 0
