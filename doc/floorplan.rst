@@ -166,11 +166,16 @@ shifts on the one test clock. The test branch of ``core_clk`` leaves the root th
 opens, so its run to the two muxes is quiet in operation.
 
 Each tree's root gates are moved beside the root before the trees are built: the ``core_clk`` ones beside its pad,
-the ``link_clk`` ones beside the test mux at the southwest corner. The tree builder does not balance gates and macros
-against the flops of the same net and adds no dummy loads, so no delay buffer sits on an always-on net. The ungated
-flops take an early clock, and hold repair pads their paths into the gated branches. The ungated flops themselves
-stay where placement put them, beside the logic they serve: moved beside the root in run 18, their nets and scan hops
-added 0.6 m of wire and overflowed global routing between the ``core_clk`` pad and the scheduler.
+the ``link_clk`` ones beside the test mux at the southwest corner, together with the ungated ``link_clk`` flops and
+the scan lockup latches on that net. The tree builder does not balance gates and macros against the flops of the
+same net and adds no dummy loads, so no delay buffer sits on an always-on net. The ungated flops take an early
+clock, and hold repair pads their paths into the gated branches. Most ungated ``core_clk`` flops stay where
+placement put them, beside the logic they serve: moved beside the root in run 18, their nets and scan hops added
+0.6 m of wire and overflowed global routing between the ``core_clk`` pad and the scheduler. Only those with more
+than 6 ns of setup slack on both sides at placement (synchronizers, BIST and gate enables) move beside the median of
+the rest, and only from more than 300 um away. On each link root gate's own net, the register port's request
+synchronizer and the FIFO write side's wake flop move beside the receiver, since their partners at the register
+bank and the FIFO had placed them up to 1.3 mm away.
 
 Power grid
 ----------
@@ -261,7 +266,16 @@ root gate (a ``clock_gate`` whose clock is the tree's root) beside its root: the
 gate cell is weak and its branch can lie 2 mm away, so each root gate drives its branch through an
 ``sg13g2_buf_16`` beside it. Without that buffer a read-side gate took 1.5 ns into its long wire. The trees use
 ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``_8`` below it, with leaf clusters of at most eight sinks,
-because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 100 um on long runs.
+because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 200 um on long runs.
+
+The tree builder spans an H-tree over the box of a net's sinks and ends it in clusters of about four. That suits a
+gated branch, which runs only with traffic, but on a net that runs in every workload each buffer costs idle and
+partial-load power. So the sinks of these nets are taken off the builder's tree below its first buffer and hung
+on leaves of at most eight, found by halving the group along its longer side, with a branch buffer for every four
+leaves where there are more than eight. Where the sinks' mean arrival then comes more than 0.3 ns before the
+builder's, delay cells ahead of that first buffer bring it back. The nets are the ungated ``core_clk`` and ``link_clk`` nets (registers, and the
+``core_clk`` root gates), each link root gate's own net (registers and second-level gates), the aligner's window
+gate nets (registers and slot gates), and the receivers' block and status gate nets.
 
 The forwarded clocks do not leave from the builders' gates. Each ``outM_clk`` pad takes its clock from the tree leaf
 that clocks the builder's ``out_valid`` register, so clock and data share the whole tree and differ only by the

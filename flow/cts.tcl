@@ -341,8 +341,10 @@ proc along_path {origin target along order} {
 # sinks, all of which run in every workload. The same holds for the root gates' own nets, the ungated link_clk
 # registers, and the receivers' block and status gates, which run on every block at idle. We take each such subtree out below its first buffer, hang its sinks
 # on leaves of at most eight, found by halving the group along its longer side, and the leaves on branch buffers of
-# at most four where there are more than eight. Delay cells ahead of the subtree's first buffer bring the mean
-# arrival back within 0.15 ns of the old one, so the sinks keep their timing against the rest of the tree.
+# at most four where there are more than eight. Where the new mean arrival comes more than 0.3 ns early, delay
+# cells ahead of the subtree's first buffer bring it back, so the sinks keep their timing against the rest of the
+# tree. A smaller early arrival is kept, because a delay cell added for it overshot by 0.1 ns and made every link's
+# capture flops, and the SPI flops balanced against them in test mode, that much later.
 # Inverters ahead of falling-edge registers and scan lockup latches count as registers.
 proc split_group {items limit} {
   if {[llength $items] <= $limit} {
@@ -462,7 +464,7 @@ proc rebuild_tree {root_net prefix patterns} {
   estimate_parasitics -placement
   set new_arrival [mean_pin_arrival $sinks]
   set delays 0
-  while {$old_arrival - $new_arrival > 0.15 && $delays < 8} {
+  while {$old_arrival - $new_arrival > 0.3 && $delays < 8} {
     set top_input [$top findITerm A]
     set master [expr {$old_arrival - $new_arrival > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
     lassign [buffer_loads [$top_input getNet] [list $top_input] $master ${prefix}_delay_$delays [center $top]] \

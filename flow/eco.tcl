@@ -87,11 +87,13 @@ proc trim_hold_cells {margin} {
       set delay_cells {}
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
+        # A pin can name more than one cell once a cell on its path has been swapped, so each is tried alone
         if {[get_property $pin direction] eq "output"} {
-          set cell [get_cells -of_objects $pin]
-          if {[regexp $::hold_cell_name [get_full_name $cell]]
-              && [string match sg13g2_dlygate4sd* [get_property $cell ref_name]]} {
-            lappend delay_cells $cell
+          foreach cell [get_cells -of_objects $pin] {
+            if {[regexp $::hold_cell_name [get_full_name $cell]] && ![catch {get_property $cell ref_name} master]
+                && [string match sg13g2_dlygate4sd* $master]} {
+              lappend delay_cells $cell
+            }
           }
         }
       }
