@@ -198,7 +198,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: wires of $touched nets removed for routing again"
-global_route -end_incremental
+
+# The incremental router judges only the rerouted nets against a full grid and can stop on a few gcells that
+# detailed routing clears, as in run 36's shift stage. It goes on past them, and the router's DRC report below and
+# sign-off's DRC are the check.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [file rootname $::env(STAGE_REPORT)]_congestion.rpt
 global_connect
 detailed_route -output_drc $::env(STAGE_REPORT) -verbose 1
 
