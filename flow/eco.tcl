@@ -200,8 +200,8 @@ foreach inst [$block getInsts] {
 puts "ECO: wires of $touched nets removed for routing again"
 
 # The incremental router judges only the rerouted nets against a full grid and can stop on a few gcells that
-# detailed routing clears, as in run 36's shift stage. It goes on past them, and the router's DRC report below and
-# sign-off's DRC are the check.
+# detailed routing clears, as in run 36's shift stage. It goes on past them, as does the antenna repair's own
+# rerouting, and the router's DRC report below and sign-off's DRC are the check.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [file rootname $::env(STAGE_REPORT)]_congestion.rpt
 global_connect
@@ -209,7 +209,7 @@ detailed_route -output_drc $::env(STAGE_REPORT) -verbose 1
 
 set round 0
 while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 3
+  repair_antennas sg13g2_antennanp -iterations 3 -allow_congestion
   check_placement
   global_connect
   detailed_route -output_drc $::env(STAGE_REPORT) -verbose 1
