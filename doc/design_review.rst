@@ -186,8 +186,9 @@ row names another.
 * DR-3: the ``remap`` run measures the first header byte at the pins against the interface's bound and passes. The
   output pads' delay is in sign-off's routed timing, which times ``out0_*`` and ``out1_*`` against their forwarded
   clocks at every corner, and the outputs meet setup and hold in run 32.
-* DR-9: on the routed netlist with parasitics, idle is 23.7% and partial load 63.6% of full-load
-  standard-cell power, against 18% and 60%. Both ratios are open. The clock trees draw more than half of the power
+* DR-9: on the routed netlist with parasitics, idle is 18.8% and partial load 61.3% of full-load
+  standard-cell power in run 36 (23.7% and 63.6% in run 35, the last layout that passes sign-off), against 18% and
+  60%. Both ratios are open. The clock trees draw more than half of the power
   in every workload, and the part that runs at idle is common to all three (runs 18 to 20).
 * DR-10: the project's IR check reports each rail for the three workloads, at 1.25 times full load and under the
   BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.87%, VSS 0.40% and under

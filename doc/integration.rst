@@ -510,6 +510,8 @@ gate simulation of every bench run on the final netlist. The project's power che
 22.9% and partial load 62.6% of full load, against 18% and 60%. That item stays open, with its cause in
 ``signoff/pending``. The current layout, run 35 at bfd8e76, passes sign-off too (``SIGNOFF PASS andover``, 29
 passed) and is not signed off for the same reason, with idle at 23.7% and partial load at 63.6% of full load.
+Run 36 at 7fa545c, the current RTL with lean always-running clock trees, reaches 18.8% and 61.3% of 23.29 mW, but its
+sign-off fails on clock slew, ``spi_miso`` setup and ``link_clk`` port skew (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1

@@ -9,25 +9,30 @@ which has a 67-pad ring.
 
 <img src="doc/images/andover_routed.png" width="320" alt="Routed chip: eight SRAMs in two columns, receivers on the west and south, the scheduler and builders on the east">
 
-The picture is the routed layout of run 35 (commit bfd8e76).
+The picture is the routed layout of run 35 (commit bfd8e76), the last layout that passes sign-off.
 
 ## Status
 
-The design is not signed off. The current layout, run 35, was built with `make signoff SIGNOFF_FLAGS=--record` in
-the working checkout, clean at bfd8e76, on the pinned eight threads. Its sign-off run gave:
+The design is not signed off. Two layouts stand:
 
-    SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Every sign-off group passes: setup, hold, slew, capacitance, port skew and clock slew in every mode at every
-corner, DRC, LVS, equivalence, crossings, the gate simulation of every bench run on both netlists, the grid,
-routing, antennas, sign-off's IR check, coverage and the mutants. Every project check on the same layout passes but
-one. The idle and partial-load power ratios fail and stay open in `signoff/pending`:
+- Run 35 (commit bfd8e76, the RTL before the parser's rule 5, the gap gate's enable and the flush drain were
+  mended) gave `SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Its
+  power check fails at 23.7% idle and 63.6% partial load of 24.93 mW.
+- Run 36 (commit 7fa545c, the current RTL, with the always-running clock nets rebuilt as lean trees) was built with
+  `make signoff SIGNOFF_FLAGS=--record` in the working checkout on the pinned eight threads. Its power check gives
+  18.8% idle and 61.3% partial load of 23.29 mW, and the power ratios no longer exceed release 1.0's 22.9% and
+  62.6%. Sign-off of this layout fails three groups: `electrical` (clock slew up to 3.08 ns against 2.51 on three
+  pins, 477 fF on one gate output, a fanout of 32), `slack` (`spi_miso` output setup, -0.002 ns) and `clocks`
+  (`link_clk` port skew 0.78 ns against 0.6). These were read from the sign-off run while its DRC was still running.
+  The run record is `runs/36_lean_trees_7fa545c.rst`.
 
 | Item | Best figure | Limit | What limits it |
 |---|---|---|---|
-| Idle and partial-load power | 22.9% and 62.6% of 25.29 mW at full load (run 32); 23.7% and 63.6% of 24.93 mW on the current layout (run 35) | 18% and 60% | The clock trees draw more than half of the power in every workload. The part that runs at idle is common to all three: the ungated `core_clk` net (69 buffers and 1.07 mW for 63 scattered flops) and the four link branches, open while the receivers hold lock. Three attempts failed (runs 18 to 20): the ungated flops beside their roots (global routing overflowed), tree settings with a gate on the test branch and `link_clk` at the southwest corner (24.2%), and the ungated link flops beside their root (23.9%). About 1.5 mW must come off the idle power, which needs a change of the clock architecture. |
+| Idle and partial-load power | 18.8% and 61.3% of 23.29 mW at full load (run 36) | 18% and 60% | What still runs at idle is mostly the receivers' front-end flops and logic (1.84 mW sequential, 0.82 mW combinational) and 1.73 mW of clock network. Three attempts at the tree level failed before (runs 18 to 20); run 36's lean trees took 1.5 mW off idle power. |
+| Run 36's slew, load and fanout, `spi_miso` setup, `link_clk` port skew | see `signoff/pending` | sign-off limits | not yet diagnosed; run 35's trees met all three |
 
-No clean-clone build or `signoff run --release` has been made of run 35's layout, so there is no release after 1.0.
+The flow has no ECO script or metal patch outside its own stages, so none is kept for an earlier layout. No
+clean-clone build or `signoff run --release` has been made of run 35 or run 36, so there is no release after 1.0.
 
 ### Releases
 
@@ -39,22 +44,20 @@ The tag `v1.0` on 3cfcb0b names no release. Its layout is run 23's build of 2631
 
 ### Mutants that survive
 
-Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic. The bench catches 26 of
-the 30 when the tool's proof of mutant 4 does not finish in time, as in every run of the check on run 35's RTL, and
-it would catch 27 once that proof finishes. It catches 16 of the 20 in control logic. No bench run reaches the
-survivors below:
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic. On this RTL the bench
+catches 26 of the 30, and 17 of the 20 in control logic, where the tool proves three others (93, 96 and 101)
+equivalent. No bench run reaches the survivors below:
 
 | Mutant | Change | Why no bench run sees it |
 |---|---|---|
-| 4 | `served[3]` stuck at 1 in the winner's subtraction (`rtl/line_sched.sv:179`) | It changes no output. Sign-off replaces it once its proof shows that within the tool's time, which did not happen in the five runs for this release. |
+| 4 | `served[3]` stuck at 1 in the winner's subtraction (`rtl/line_sched.sv:179`) | It changes no output. Sign-off's check did not prove it equivalent on this RTL, and on run 35's RTL its proof did not finish in time. |
 | 16 | `bist_clk` inverted at `A_BIST_CLK` of link 1's second SRAM (`rtl/sram_2p_1024x32.sv:28`) | The macro model takes port A's BIST clock only while `A_BIST_EN` is high. Inverted, each BIST write lands half a cycle early, inside the cycle that holds its address and data, and the March engine never reads an address in the cycle that writes it. The one extra edge, as `A_BIST_EN` rises with the BIST clock gated off, comes with no write enabled. |
 | 23 | bit 0 of link 3's quiet counter stuck at 0 (`rtl/andover_core.sv:216`) | The link's root gate then never closes while the link is held. Every flop behind the gate keeps its held value, so only power changes at the pins. The RTL's two assertions on the gate enable do catch it: a copy of the RTL with this change fails the second one in the `resets` and `stopped_resets` runs. The mutants check runs the RTL without assertions, though, and sign-off's design check keeps the bench from reaching inside the design. |
 | 25 | stage 2 of bit 9 of link 2's committed-pointer synchronizer loses its reset (`rtl/sync_2ff.sv:14`) | Only the chip reset resets this synchronizer. While the core domain is in reset every clock gate is held open, and `reset_sync` releases the domain two `core_clk` edges after `rst_n` rises, so stage 2 has already taken stage 1's reset value. In test mode `rst_n` acts directly, but the outputs then carry scan data, and a reset pulse with `test_mode` low must come before operation. |
 | 92 (control) | output 1's free flag stuck at 1 in link 3's read-side wake (`rtl/line_sched.sv:148`) | Link 3's read-side gate then opens while its head waits on a busy output 1. A grant still needs the output idle (`grant_now`), so only clock edges are added. |
-| 105 (control) | link 1's `drain_due` stuck at 1 (`rtl/read_channel.sv:227`) | During a flush the read pointer then steps every cycle instead of every other one, and may pass the committed pointer. A flush now always runs until the committed pointer reads zero and then clears the read pointer, with the write side held throughout, so the steps on the way are never used. Since that change the drain decides nothing that the pins or registers show; it was left in place. |
-| 97, 106 (control) | the parser's gate request stuck at 1 on links 3 and 2 (`rtl/packet_parser.sv:283`) | The parser's clock gate stays open. The request rises a cycle ahead of every change of the parser's state, so on the added edges its flops load the values they hold. |
+| 97, 105 (control) | the parser's gate request stuck at 1 on links 3 and 2 (`rtl/packet_parser.sv:294`) | The parser's clock gate stays open. The request rises a cycle ahead of every change of the parser's state, so on the added edges its flops load the values they hold. |
 
-The reasons for 16, 25, 92, 97, 105 and 106 come from reading the RTL and the macro model, and each of these mutants
+The reasons for 16, 25, 92, 97 and 105 come from reading the RTL and the macro model, and each of these mutants
 passed every bench run in sign-off's check.
 
 ### Design history
@@ -73,6 +76,8 @@ endpoints puts delay cells where hold is still short after the setup repairs.
 
 ### Targets
 
+The figures are run 35's, the last layout that passes sign-off, except where a row names run 36.
+
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup, every mode, slow to fast corner | no negative slack | met, worst +0.167 ns | sign-off `slack`, run 35, bfd8e76 |
@@ -87,8 +92,8 @@ endpoints puts delay cells where hold is still short after the setup repairs.
 | Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.12%, VSS 0.11%) | sign-off `ir`, run 35, bfd8e76 |
 | Static IR drop per rail, 1.25 times full load | 2% | VDD 0.87%, VSS 0.40% | `make ir-check`, run 35, bfd8e76 |
 | Scan shift through every chain | every bit at its cycle | 8 chains of 789 flops, 17 lockup latches, no mismatch | `make scan-check`, run 35, bfd8e76 |
-| Idle standard-cell power | at most 18% of full load | 23.7% of 24.93 mW (open) | `make power-check`, routed netlist, run 35, bfd8e76 |
-| Partial-load standard-cell power | at most 60% of full load | 63.6% (open) | `make power-check`, routed netlist, run 35, bfd8e76 |
+| Idle standard-cell power | at most 18% of full load | 18.8% of 23.29 mW (open); run 35: 23.7% of 24.93 mW | `make power-check`, routed netlist, run 36, 7fa545c |
+| Partial-load standard-cell power | at most 60% of full load | 61.3% (open); run 35: 63.6% | `make power-check`, routed netlist, run 36, 7fa545c |
 | Flops behind a clock gate | at least 90% | 98.4% (6,211 of 6,312 flops) | `make gating-check`, run 35, bfd8e76 |
 | SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 35, bfd8e76 |
 | Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 35, bfd8e76 |
@@ -96,7 +101,7 @@ endpoints puts delay cells where hold is still short after the setup repairs.
 | Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 35, bfd8e76 |
 | Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 41,666 with 4 contexts | sign-off `size`, run 35, bfd8e76 |
 | Line and branch coverage | 90% each | 99.0%, 98.0% | sign-off `coverage`, run 35, bfd8e76 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30, mutant 4 undecided), 80% (16 of 20) | sign-off `mutants`, run 35, bfd8e76 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 85% (17 of 20, three others equivalent) | sign-off `mutants` on the current RTL, run 36, 7fa545c |
 | Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 35, bfd8e76 |
 
 ### Power and IR drop of the three workloads
