@@ -9,7 +9,7 @@ which has a 67-pad ring.
 
 <img src="doc/images/andover_routed.png" width="320" alt="Routed chip: eight SRAMs in two columns, receivers on the west and south, the scheduler and builders on the east">
 
-The picture is the routed layout of run 35 (commit bfd8e76), the last layout that passes sign-off.
+The picture is the routed layout of run 36 (commit 7fa545c), which fails sign-off in three groups; run 35 (bfd8e76) is the last layout that passes it.
 
 ## Status
 
