@@ -60,9 +60,9 @@ INPUTS_2_4_pdn = flow/pdn.tcl $(STAGE_INPUTS) $(BUILD)/2_3_pads.odb
 INPUTS_3_place = flow/place.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/2_4_pdn.odb
 SETTINGS_3_place = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 INPUTS_3_scan = flow/scan.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_place.odb
-INPUTS_4_cts = flow/cts.tcl flow/edit.tcl flow/timing.tcl scripts/clock_tree_report.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_scan.odb
-INPUTS_4_2_shift = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_cts.odb
-INPUTS_4_3_capture = flow/test_hold.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_2_shift.odb
+INPUTS_4_cts = flow/cts.tcl flow/clock_wires.tcl flow/edit.tcl flow/timing.tcl scripts/clock_tree_report.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/3_scan.odb
+INPUTS_4_2_shift = flow/test_hold.tcl flow/clock_wires.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_cts.odb
+INPUTS_4_3_capture = flow/test_hold.tcl flow/clock_wires.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_2_shift.odb
 INPUTS_5_1_grt = flow/global_route.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/4_3_capture.odb
 INPUTS_5_1_slow = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_grt.odb
 INPUTS_5_1_fast = flow/corner_repair.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_1_slow.odb

@@ -212,6 +212,29 @@ proc clock_driver {net} {
   return NULL
 }
 
+# Gates far from their tree
+# The tree builder roots a gated branch at the middle of its sinks, which for the FIFO write gates, two register
+# port gates and the occupancy gates lay 350 to 750 um from the gate in run 36. The gate's small cell cannot
+# drive such a run: link 3's write gate saw 477 fF and a slew of 3.1 ns at the slow corner. A strong buffer goes
+# beside each gate with a load more than 300 um away.
+source flow/clock_wires.tcl
+set gate_reach [expr {round(300 * $dbu)}]
+set gate_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set reach [tcl::mathfunc::max 0 {*}[lmap load $loads {distance [center $inst] [lrange [$load getAvgXY] 1 2]}]]
+  if {$reach > $gate_reach} {
+    lassign [buffer_loads $net $loads sg13g2_buf_16 gate_driver_$gate_drivers [center $inst]] driver driver_net
+    $driver_net setSigType CLOCK
+    incr gate_drivers
+  }
+}
+puts "CTS: $gate_drivers strong buffers beside gates far from their tree"
+
 # Each forwarded clock pad is fed from the tree leaf of its builder's pad registers, so that clock and data
 # leave the tree together and the pad delays cancel. driving_inst finds the register back through buffers and
 # the test-mode output mux.
@@ -277,6 +300,24 @@ set gate [[clock_driver $gate_net] getInst]
 set miso_pad [center [$block findInst u_pad_spi_miso]]
 beside $inverter $miso_pad
 beside $miso_flop $miso_pad
+
+# The cells between the flop and the pad go beside the pad too, and the flop's other load, its scan path, hangs
+# on a buffer beside it. In run 36 the scan path's load 1 mm away drew the repair's buffer for the pad there,
+# and spi_miso missed setup by 2 ps.
+set pad_net [[[$block findInst u_pad_spi_miso] findITerm c2p] getNet]
+set path_input NULL
+while {[set path_cell [[clock_driver $pad_net] getInst]] ne $miso_flop} {
+  beside $path_cell $miso_pad
+  set path_input [$path_cell findITerm [expr {[$path_cell findITerm A0] ne "NULL" ? "A0" : "A"}]]
+  set pad_net [$path_input getNet]
+}
+set miso_pad_cell [$block findInst u_pad_spi_miso]
+set scan_loads [lmap iterm [$pad_net getITerms] {
+  expr {[$iterm isInputSignal] && $iterm ne $path_input && [$iterm getInst] ne $miso_pad_cell ? $iterm : [continue]}
+}]
+if {[llength $scan_loads]} {
+  buffer_loads $pad_net $scan_loads sg13g2_buf_2 spi_miso_scan_buffer $miso_pad
+}
 puts "CTS: [$miso_flop getName] clocked from [$gate getName] through [$inverter getName]"
 
 # Clock repeaters
@@ -339,9 +380,9 @@ proc along_path {origin target along order} {
 # ungated core_clk net, 63 registers spread over 600 by 1,000 um took some 40 buffers, each link root gate's
 # registers another 20 to 30 and its 13 second-level gates six more, and the aligner's window gate seven for 24
 # sinks, all of which run in every workload. The same holds for the root gates' own nets, the ungated link_clk
-# registers, and the receivers' block and status gates, which run on every block at idle. We take each such subtree out below its first buffer, hang its sinks
-# on leaves of at most eight, found by halving the group along its longer side, and the leaves on branch buffers of
-# at most four where there are more than eight. Where the new mean arrival comes more than 0.3 ns early, delay
+# registers, and the receivers' block and status gates, which run on every block at idle. Each such subtree is
+# taken out below its first buffer, its sinks hang on leaves of at most eight, found by halving the group along its
+# longer side, and the leaves on branch buffers of at most four where there are more than eight. Where the new mean arrival comes more than 0.3 ns early, delay
 # cells ahead of the subtree's first buffer bring it back, so the sinks keep their timing against the rest of the
 # tree. A smaller early arrival is kept, because a delay cell added for it overshot by 0.1 ns and made every link's
 # capture flops, and the SPI flops balanced against them in test mode, that much later.
@@ -500,6 +541,38 @@ foreach link {0 1 2 3} {
 }
 detailed_placement
 
+# Clock nets over the fanout limit
+# Where a branch spans less than the distance between buffers, the tree builder leaves out its inner levels: in
+# run 36 one buffer drove the 32 leaves of link 2's parser clock. The loads of such a net are halved along the
+# longer side of their box until each group holds at most eight, and each group gets a buffer at its middle.
+set split_nets 0
+set over_limit 1
+while {$over_limit} {
+  set over_limit 0
+  foreach net [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}] {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set group_index 0
+    foreach group [split_group [lmap pin $loads {list $pin {*}[lrange [$pin getAvgXY] 1 2]}] 8] {
+      lassign [buffer_loads $net [lmap item $group {lindex $item 0}] sg13g2_buf_16 \
+        fanout_split_${split_nets}_$group_index [group_center $group]] buffer buffer_net
+      $buffer_net setSigType CLOCK
+      incr group_index
+    }
+    puts "CTS: [llength $loads] loads of [$net getName] on $group_index buffers"
+    incr split_nets
+    set over_limit [expr {$over_limit || $group_index > 8}]
+  }
+}
+puts "CTS: $split_nets clock nets split to the fanout limit"
+detailed_placement
+
 set repeaters 0
 set repeated_nets 0
 
@@ -625,6 +698,7 @@ detailed_placement
 # Constraints again, now with the tree built
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/clock_wires.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

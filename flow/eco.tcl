@@ -85,9 +85,10 @@ proc trim_hold_cells {margin} {
         break
       }
       set delay_cells {}
+      # A pin can name more than one cell once a cell on its path has been swapped, so each cell is read alone,
+      # and one whose master can no longer be read is passed over
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        # A pin can name more than one cell once a cell on its path has been swapped, so each is tried alone
         if {[get_property $pin direction] eq "output"} {
           foreach cell [get_cells -of_objects $pin] {
             if {[regexp $::hold_cell_name [get_full_name $cell]] && ![catch {get_property $cell ref_name} master]
@@ -202,8 +203,7 @@ puts "ECO: wires of $touched nets removed for routing again"
 # The incremental router judges only the rerouted nets against a full grid and can stop on a few gcells that
 # detailed routing clears, as in run 36's shift stage. It goes on past them, as does the antenna repair's own
 # rerouting, and the router's DRC report below and sign-off's DRC are the check.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file [file rootname $::env(STAGE_REPORT)]_congestion.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $::env(STAGE_REPORT) -verbose 1
 

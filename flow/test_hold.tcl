@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db $::env(PREVIOUS_DB)
 source flow/timing.tcl
+source flow/clock_wires.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
