@@ -266,16 +266,28 @@ root gate (a ``clock_gate`` whose clock is the tree's root) beside its root: the
 gate cell is weak and its branch can lie 2 mm away, so each root gate drives its branch through an
 ``sg13g2_buf_16`` beside it. Without that buffer a read-side gate took 1.5 ns into its long wire. The trees use
 ``sg13g2_buf_16`` at the root and ``sg13g2_buf_2`` to ``_8`` below it, with leaf clusters of at most eight sinks,
-because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 200 um on long runs.
+because Liberty's fanout limit of 8 binds clock nets too, and a buffer every 200 um on long runs. The builder roots
+each gated branch at the middle of its sinks, which for the FIFO write gates, two register port gates and the
+occupancy gates lies 350 to 750 um from the gate, so after the tree every gate with a load more than 300 um away
+also gets an ``sg13g2_buf_16`` beside it. Where a branch spans less than the distance between buffers, the builder
+leaves out its inner levels and one buffer can drive all the leaves (32 on link 2's parser clock in run 36), so any
+clock net with more than eight loads has them halved along the longer side of their box into groups of at most
+eight, each behind a buffer at its middle.
+
+Once the trees are built, the estimates that line them up take clock wires at 1.08 ohm and 0.149 fF a micron rather
+than the platform's 2.49 ohm, which lies near Metal2's. Routed clock nets over 300 um long run mostly on Metal3 to
+Metal5 (in run 36: 11% Metal2, 26% Metal3, 37% Metal4, 25% Metal5), and on the platform's figure the long runs to
+the east receivers read up to 0.4 ns slower than after routing.
 
 The tree builder spans an H-tree over the box of a net's sinks and ends it in clusters of about four. That suits a
 gated branch, which runs only with traffic, but on a net that runs in every workload each buffer costs idle and
 partial-load power. So the sinks of these nets are taken off the builder's tree below its first buffer and hung
 on leaves of at most eight, found by halving the group along its longer side, with a branch buffer for every four
 leaves where there are more than eight. Where the sinks' mean arrival then comes more than 0.3 ns before the
-builder's, delay cells ahead of that first buffer bring it back. The nets are the ungated ``core_clk`` and ``link_clk`` nets (registers, and the
-``core_clk`` root gates), each link root gate's own net (registers and second-level gates), the aligner's window
-gate nets (registers and slot gates), and the receivers' block and status gate nets.
+builder's, delay cells ahead of that first buffer bring it back. The nets are the ungated ``core_clk`` and
+``link_clk`` nets (registers, and the ``core_clk`` root gates), each link root gate's own net (registers and
+second-level gates), the aligner's window gate nets (registers and slot gates), and the receivers' block and status
+gate nets.
 
 The forwarded clocks do not leave from the builders' gates. Each ``outM_clk`` pad takes its clock from the tree leaf
 that clocks the builder's ``out_valid`` register, so clock and data share the whole tree and differ only by the
@@ -303,7 +315,9 @@ test mux (0.6 ns), the frame gate, the flop and the 30 mA output pad (4.5 ns), w
 balanced tree. The ``spi_sclk`` pad is the neighbour of the ``spi_miso`` pad, so the test mux and the frame gate
 stand about 250 um from it. The flop and its clock inverter are placed beside the ``spi_miso`` pad, and the inverter
 takes the gate's output straight. The flop therefore clocks about 0.9 ns before the rest of the SPI slave, which is
-harmless, since it captures on the falling edge. In run 20, with the flop beside the gate and the pads three apart,
+harmless, since it captures on the falling edge. The cells between the flop and the pad go beside the pad too, and
+the flop's scan path, whose next flop lies about 1 mm away, hangs on an ``sg13g2_buf_2`` beside the flop, so that
+the pad's net stays short. In run 20, with the flop beside the gate and the pads three apart,
 a buffer between flop and pad cost 0.29 ns of setup.
 
 After the trees the constraints are read again with ``clock_tree_built`` set, the clocks are propagated, and setup

@@ -392,11 +392,11 @@ its tree's root. The ``link_clk`` pad is the lowest signal pad of the west side,
 trunk to the four receivers is as short as the pad ring allows. The tree builder does not balance the gates and macros
 on a net against the flops on the same net, and adds no dummy loads, since both would put cells that toggle at idle
 on the always-on nets. The four links' branches are compared at their capture flops after the trees are built, and
-an early link gets delay cells ahead of its root-gate driver, since those flops are the link port registers. The ungated flops therefore take an earlier clock than the gated branches, by up to the
-insertion delay below a gate, and hold on their paths into the gated branches is repaired with data-path buffers,
-which are quiet at idle. The test branch of ``core_clk``, which feeds the test muxes of the ``link_clk`` and
-``spi_sclk`` trees, passes through its own gate that only ``test_mode`` opens, so its run across the core stops in
-operation.
+an early link gets delay cells ahead of its root-gate driver, since those flops are the link port registers. The
+ungated flops therefore take an earlier clock than the gated branches, by up to the insertion delay below a gate,
+and hold on their paths into the gated branches is repaired with data-path buffers, which are quiet at idle. The
+test branch of ``core_clk``, which feeds the test muxes of the ``link_clk`` and ``spi_sclk`` trees, passes through
+its own gate that only ``test_mode`` opens, so its run across the core stops in operation.
 
 ``rst_n`` asserts asynchronously, and the core and link domains each release their copy through ``reset_sync``. The
 SPI shift logic is cleared while ``rst_n`` is low or ``spi_cs_n`` is high. No reset ever clears one side of a FIFO's
