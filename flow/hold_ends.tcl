@@ -42,11 +42,27 @@ proc pin_setup_slack {pin} {
   return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
 }
 
+# A delay cell goes beside its pin: at a cell's origin, or at the pin itself on an SRAM, whose origin can lie
+# hundreds of microns from it
+proc end_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [$inst getLocation]
+}
+
 set added 0
 set left 0
 foreach name [lsort [dict keys $cells_needed]] {
   set cells [dict get $cells_needed $name]
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  # The instance's name holds literal brackets, but the pin's own brackets index a bus, as on an SRAM's data pins
+  set slash [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set pin [get_pins -quiet "$instance/[string range $name [expr {$slash + 1}] end]"]
   if {[llength $pin] != 1} {
     error "Ends: no pin $name in the database"
   }
@@ -62,7 +78,7 @@ foreach name [lsort [dict keys $cells_needed]] {
   set inserted {}
   for {set cell 0} {$cell < $cells} {incr cell} {
     set inserted [concat $inserted \
-      [buffer_loads $net [list $iterm] sg13g2_dlygate4sd3_1 hold_end_$added [[$iterm getInst] getLocation]]]
+      [buffer_loads $net [list $iterm] sg13g2_dlygate4sd3_1 hold_end_$added [end_point $iterm]]]
     set net [lindex $inserted end]
     incr added
   }
