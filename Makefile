@@ -80,11 +80,14 @@ INPUTS_5_6_eco = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tc
 INPUTS_5_6_spef = flow/extract.tcl flow/extract_wires.tcl $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb
 INPUTS_5_7_eco = flow/eco.tcl flow/edit.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef
 INPUTS_5_7_spef = flow/extract.tcl flow/extract_wires.tcl $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb
+INPUTS_5_8_trim = flow/eco.tcl flow/edit.tcl flow/hold_ends.tcl flow/setup_trim.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) \
+  $(BUILD)/5_7_eco.odb $(BUILD)/5_7_eco.spef
+INPUTS_5_8_spef = flow/extract.tcl flow/extract_wires.tcl $(STAGE_INPUTS) $(BUILD)/5_8_trim.odb
 INPUTS_5_8_lists = flow/hold_list.tcl flow/extract_wires.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) \
-  $(BUILD)/5_7_eco.odb
+  $(BUILD)/5_8_trim.odb
 SETTINGS_5_8_lists = $(ENDS_LISTS)
-INPUTS_5_8_ends = flow/eco.tcl flow/edit.tcl flow/hold_ends.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_7_eco.odb \
-  $(BUILD)/5_7_eco.spef $(BUILD)/5_8_lists.txt
+INPUTS_5_8_ends = flow/eco.tcl flow/edit.tcl flow/hold_ends.tcl flow/corner_views.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_8_trim.odb \
+  $(BUILD)/5_8_trim.spef $(BUILD)/5_8_lists.txt
 # Sign-off's corners scale the extracted capacitance by 0.88 and 1.12, and each repair reads its corner's wires
 SETTINGS_5_2_spef = EXTRACT_CAP_FACTOR=0.88
 SETTINGS_5_3_spef = EXTRACT_CAP_FACTOR=0.88
@@ -92,6 +95,7 @@ SETTINGS_5_4_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_5_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_6_spef = EXTRACT_CAP_FACTOR=1.12
 SETTINGS_5_7_spef = EXTRACT_CAP_FACTOR=1.12
+SETTINGS_5_8_spef = EXTRACT_CAP_FACTOR=1.12
 INPUTS_6_final = flow/final.tcl flow/grid_notches.tcl flow/timing.tcl $(SDC_FILES) $(STAGE_INPUTS) $(BUILD)/5_8_ends.odb
 INPUTS_6_gds = flow/gds.py flow/fill.py $(BUILD)/final/andover_chip.def
 SETTINGS_6_gds = DIE_SIDE=$(DIE_SIDE)
@@ -186,7 +190,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.digest
 # Repair on the extracted wires, one corner and mode a stage, each followed by routing of the touched nets: hold
 # in func and shift at the fast corner and in capture at the slow one, then slew, capacitance and setup at the
 # slow corner twice, the second time on the wires of the first. Setup comes after hold because the scan modes' hold
-# delay on the tester inputs shares their functional paths; a last stage mends hold at single endpoints.
+# delay on the tester inputs shares their functional paths; a trim stage swaps hold cells on paths still short of
+# setup on the extracted wires, and a last stage mends hold at single endpoints.
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_spef.digest
 	PREVIOUS_DB=$(BUILD)/5_2_route.odb STAGE_SPEF=$@ $(SETTINGS_5_2_spef) $(call OPENROAD_STAGE,5_2_spef,extract)
 
@@ -222,6 +227,16 @@ $(BUILD)/5_7_eco.odb: $(BUILD)/5_7_eco.digest
 	PREVIOUS_DB=$(BUILD)/5_6_eco.odb ROUTE_SPEF=$(BUILD)/5_6_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
 	  ECO_REPAIR=setup STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_7_eco_drc.rpt $(call OPENROAD_STAGE,5_7_eco,eco)
 
+# Setup trim on the extracted wires of the last setup stage: hold cells on the paths still short become buffers.
+# It runs as the stage of single endpoints with an empty list of hold endpoints.
+$(BUILD)/5_8_trim.odb: $(BUILD)/5_8_trim.digest
+	PREVIOUS_DB=$(BUILD)/5_7_eco.odb ROUTE_SPEF=$(BUILD)/5_7_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
+	  ECO_REPAIR=ends ENDS_TRIM=1 ENDS_LIST=/dev/null STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_8_trim_drc.rpt \
+	  $(call OPENROAD_STAGE,5_8_trim,eco)
+
+$(BUILD)/5_8_trim.spef: $(BUILD)/5_8_spef.digest
+	PREVIOUS_DB=$(BUILD)/5_8_trim.odb STAGE_SPEF=$@ $(SETTINGS_5_8_spef) $(call OPENROAD_STAGE,5_8_spef,extract)
+
 # Hold at each endpoint that the setup stages left short, in every mode at the corners of the repairs: the
 # endpoints near their hold and setup limits are listed a mode and corner a session, four sessions at a time on
 # the stage's threads, and a delay cell goes in front of each pin short of hold where setup allows it
@@ -234,7 +249,7 @@ $(BUILD)/5_8_lists.txt: $(BUILD)/5_8_lists.digest
 	rm -rf $(BUILD)/lists
 	mkdir -p $(BUILD)/lists
 	printf '%s\n' $(ENDS_LISTS) | tr ':' ' ' | TMPDIR=/tmp xargs -P 4 -L 1 sh -c \
-	  'PREVIOUS_DB=$(BUILD)/5_7_eco.odb SDC_FILE=constraints/$$0.sdc LIST_CORNER=$$1 LIST_CHECK=$$2 LIST_SLACK=$$3 \
+	  'PREVIOUS_DB=$(BUILD)/5_8_trim.odb SDC_FILE=constraints/$$0.sdc LIST_CORNER=$$1 LIST_CHECK=$$2 LIST_SLACK=$$3 \
 	  LIST_FILE=$(BUILD)/lists/$$0_$$1_$$2.txt openroad -no_init -threads $(shell expr $(FLOW_THREADS) / 4) -exit \
 	  flow/hold_list.tcl > $(BUILD)/logs/5_8_list_$$0_$$1_$$2.log 2>&1 || { tail -30 $(BUILD)/logs/5_8_list_$$0_$$1_$$2.log; exit 255; }'
 	for spec in $(ENDS_LISTS); do \
@@ -245,7 +260,7 @@ $(BUILD)/5_8_lists.txt: $(BUILD)/5_8_lists.digest
 	grep -h "^List:" $(BUILD)/logs/5_8_list_*.log
 
 $(BUILD)/5_8_ends.odb: $(BUILD)/5_8_ends.digest
-	PREVIOUS_DB=$(BUILD)/5_7_eco.odb ROUTE_SPEF=$(BUILD)/5_7_eco.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
+	PREVIOUS_DB=$(BUILD)/5_8_trim.odb ROUTE_SPEF=$(BUILD)/5_8_trim.spef SDC_FILE=constraints/func.sdc ECO_CORNER=slow \
 	  ECO_REPAIR=ends ENDS_LIST=$(BUILD)/5_8_lists.txt STAGE_DB=$@ STAGE_REPORT=$(BUILD)/reports/5_8_ends_drc.rpt \
 	  $(call OPENROAD_STAGE,5_8_ends,eco)
 

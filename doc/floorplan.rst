@@ -380,7 +380,16 @@ scan-mode hold miss came from (run 28). Nets still over the slew limit less 5%, 
 tighter limit less 5%, get a strong buffer beside the driver. The setup repair leaves out buffer removal, whose
 slack estimate crashed this OpenROAD build in run 31.
 
-A last stage mends hold at single endpoints. Each mode and corner of the repairs is timed once more on the routed
+The setup repairs judge the nets that they route again by estimate, so on the extracted wires an endpoint behind a
+string of hold cells can still come out short. A trim stage therefore reads the last setup repair's extracted wires
+at the slow corner, and on the worst path to each endpoint with less than 0.1 ns of setup it swaps the hold cell
+with the most hold slack through it for a plain buffer, until the endpoint keeps 0.1 ns or three cells have gone.
+In run 37 the second setup repair read +0.15 ns on ``visible`` of link 0's read channel, whose path from the
+committed-pointer synchronizer carries six hold cells for the occupancy registers that share its start, and its
+extracted wires gave -0.142 ns; in run 38 the trim swapped three of those cells. The hold that a swap gives up at
+the endpoints sharing the cell is mended at their own pins by the last stage, which is timed on the trim's wires.
+
+The last stage mends hold at single endpoints. Each mode and corner of the repairs is timed once more on the routed
 and extracted wires, a session each: hold in ``func``, ``bist``, ``shift`` and ``capture`` at the fast corner and in
 ``shift`` and ``capture`` at the slow one, setup in ``func`` and ``bist`` at the slow one. An endpoint pin still
 short of its hold margin (0.05 ns in the functional modes, 0.1 ns in the scan modes) gets delay cells on its own

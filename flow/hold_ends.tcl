@@ -9,6 +9,11 @@ set cell_delay {slow 0.5 fast 0.22}
 set setup_margin 0.15
 set most_cells 4
 
+# The stage before this one runs the setup trim alone, with an empty list
+if {[info exists ::env(ENDS_TRIM)] && $::env(ENDS_TRIM)} {
+  source flow/setup_trim.tcl
+}
+
 set cells_needed {}
 set setup_slack {}
 set stream [open $::env(ENDS_LIST)]
