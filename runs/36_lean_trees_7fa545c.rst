@@ -67,6 +67,6 @@ Sign-off of this layout fails three groups (read while its DRC was still running
         fail port_skew/func/slow_1p08V_125C/link_clk: 0.78167 ns (at most 0.6), u_core/g_link[3].u_rx/u_capture.rise_data[0]$_DFF_P_/CLK at 2.641, mean 3.423
 
 LVS, equivalence, crossings, the gate simulation of all twelve bench runs, routing, antennas, the grid, IR,
-coverage and mutants passed. The three failures are not yet diagnosed, and run 35 met all three, so they come from
-the new trees. The DRC result, the other project checks and the views were not read before this record was
-written. Run 35's layout stays the last that passes sign-off; it holds the RTL before these changes.
+coverage and mutants passed, and the finished report, read later, gave DRC a pass. The project's other checks and
+the views of this layout were not read. The causes of the three failures, read on this layout's final database,
+are in run 37's record. Run 35's layout stays the last that passes sign-off; it holds the RTL before these changes.
