@@ -179,25 +179,24 @@ power of run 17 per tree. Of the ungated flops, only the ``link_clk`` ones staye
 Status of the covering runs
 ---------------------------
 
-The bench runs named above pass on the RTL of run 35 and, in sign-off's gate simulation, on its synthesized and
-final netlists (bfd8e76). The layout checks below come from sign-off and the project's checks on that run unless a
+The bench runs named above pass on the RTL of run 38 and, in sign-off's gate simulation, on its synthesized and
+final netlists (14d0746). The layout checks below come from sign-off and the project's checks on that run unless a
 row names another.
 
 * DR-3: the ``remap`` run measures the first header byte at the pins against the interface's bound and passes. The
   output pads' delay is in sign-off's routed timing, which times ``out0_*`` and ``out1_*`` against their forwarded
   clocks at every corner, and the outputs meet setup and hold in run 32.
 * DR-9: on the routed netlist with parasitics, idle is 18.8% and partial load 61.3% of full-load
-  standard-cell power in run 36 (23.7% and 63.6% in run 35, the last layout that passes sign-off), against 18% and
-  60%. Both ratios are open. The clock trees draw more than half of the power
-  in every workload, and the part that runs at idle is common to all three (runs 18 to 20).
+  standard-cell power in run 38, against 18% and 60%. Both ratios are open. The clock network draws 40% to 49% of
+  the power in the three workloads, and the part that runs at idle is common to all three (runs 18 to 20).
 * DR-10: the project's IR check reports each rail for the three workloads, at 1.25 times full load and under the
-  BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.87%, VSS 0.40% and under
-  BIST VDD 0.40%, VSS 0.43%, against 2% (run 35). Sign-off's own IR check passes too. Since run 21 every core supply pad has a strap
+  BIST workload (``mbist``, link 0's pair under test). The worst drop at 1.25 times full load is VDD 0.58%, VSS 0.35% and under
+  BIST VDD 0.43%, VSS 0.43%, against 2% (run 38). Sign-off's own IR check passes too. Since run 21 every core supply pad has a strap
   of its own into the ring, and the VDD drop at 1.25 times full load fell from 0.84% (run 17) to 0.42% (run 20). Since run 30 the worst
   VDD drop sits at one ``core_clk`` tree buffer, about twice run 23's, while the average drop is unchanged.
 * DR-11: ``spi_miso`` meets setup in ``func`` in run 32, with its flop beside its pad and the ``spi_sclk`` pad next
   to it. Run 19 missed it by 0.62 ns before that move.
-* DR-12: hold in ``shift`` and ``capture`` is met at every corner in run 35 (worst 0.090 ns, typical corner). Run 30
+* DR-12: hold in ``shift`` and ``capture`` is met at every corner in run 38 (worst 0.099 ns, fast corner). Run 30
   missed it by 0.077 ns on ``link2_data[3]``, whose hold cells the setup repair had trimmed for the chain head that
   shares them; a last stage now puts delay cells on the pin of any endpoint still short of hold (run 31). Every scan
   path between trees passes its lockup latch, and the scan shift simulation on the final netlist passes through all

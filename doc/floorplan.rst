@@ -36,7 +36,7 @@ from the synthesized netlist, and with the current RTL the numbers are:
 
 At 52% the core needs 3.007 / 0.52 = 5.783 mm2, a side of 2404.8 um, which the flow rounds down to whole rows:
 2404.08 um, with its origin on the site grid at (348.00, 347.76) in die coordinates. The pad ring, seal ring and core
-ring leave 14.0 um to spare on each side of the 3100 um die. The routed chip of run 35 reads 52.67%.
+ring leave 14.0 um to spare on each side of the 3100 um die. The routed chip of run 38 reads 52.3%.
 
 The netlist clean-up gives every tied pin a tie cell of its own, about 3,900 in all: the reset pins of the flops
 without a reset (every scan flop of the kit has one) and the SRAMs' mask and delay pins hold most of them. Once
@@ -216,7 +216,7 @@ Scan chains
 -----------
 
 The flops are swapped to scan flops at the floorplan and stitched after placement, by location, into eight
-chains of equal length. The RTL has 6,312 flops, so each chain holds 789 (run 35).
+chains of equal length. The final netlist has 6,308 flops, so each chain holds 788 or 789 (run 38).
 
 .. list-table::
    :header-rows: 1

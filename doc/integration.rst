@@ -335,8 +335,8 @@ which all SRAMs pass reads 0x0000FF02 from ``BIST_STATUS`` and 0 from ``BIST_FAI
 The ``mbist`` bench run first starts the BIST during traffic and sees it refused. It then runs it with all resets
 held and checks the pass bits, ``BIST_FAIL`` and, afterwards, the lock and frames of each link. Sign-off's gate
 simulation repeats all twelve bench runs, this one included, on the synthesized netlist and on the final netlist of
-the layout, from three random starts and from all ones, and it passed in run 35. The static IR drop under the BIST
-workload was 0.40% on VDD and 0.43% on VSS (run 35).
+the layout, from three random starts and from all ones, and it passed in run 38. The static IR drop under the BIST
+workload was 0.43% on VDD and 0.43% on VSS (run 38).
 
 The ``bist`` timing mode is analysed with ``link_clk`` held low, as a front end that stops its clock during the BIST
 would leave it. The bench keeps ``link_clk`` running with the links idle.
@@ -345,8 +345,8 @@ Test mode
 ---------
 
 In test mode a clock mux at the root of the ``link_clk`` and ``spi_sclk`` trees selects ``core_clk``, so every flop
-shifts on the one test clock, and the reset synchronizers are bypassed. The 6,312 flops form eight scan chains of
-789 flops, with 17 lockup latches where a chain passes from one tree to another. Each scan output reaches its pad
+shifts on the one test clock, and the reset synchronizers are bypassed. The 6,308 flops form eight scan chains of
+788 or 789 flops, with 17 lockup latches where a chain passes from one tree to another. Each scan output reaches its pad
 through a mux that ``test_mode`` selects, and the other ten output pads are held low in test mode.
 
 Every chain starts and ends on a receiver flop, so that the flops that the tester drives and observes all lie on
@@ -441,11 +441,11 @@ Outline and views
      - 180 um deep, from 140 to 320 um inside the die edge, at a pitch of 164 um (west), 176 um (south), 88 um
        (east) and 246 um (north)
    * - Core
-     - 2403.84 x 2404.08 um from (348.00, 347.76), 5.779 mm2 (run 35)
+     - 2403.84 x 2404.08 um from (348.00, 347.76), 5.779 mm2 (run 38)
    * - Core ring
      - VDD outside and VSS inside, 4 um wide on TopMetal1 and TopMetal2, 2 um apart and 2 um from the core
    * - Utilization
-     - 52.67% of the core in cells and macros (run 35)
+     - 52.3% of the core in cells and macros (run 38)
 
 ``make views``, which ``make signoff`` also runs, writes the views below into ``build/andover/views`` from the final
 database. Each view is read back in a fresh tool session (the LEF and Liberty in OpenROAD, the netlist with each
@@ -508,24 +508,22 @@ Release 1.0 is commit 0193b08, and it is not signed off. Run 34 built it from a 
 release bars gave ``SIGNOFF PASS andover`` on that build, with DRC clean, LVS clean, equivalence, the crossings and the
 gate simulation of every bench run on the final netlist. The project's power check fails on the same layout: idle is
 22.9% and partial load 62.6% of full load, against 18% and 60%. That item stays open, with its cause in
-``signoff/pending``. The current layout, run 35 at bfd8e76, passes sign-off too (``SIGNOFF PASS andover``, 29
-passed) and is not signed off for the same reason, with idle at 23.7% and partial load at 63.6% of full load.
-Run 36 at 7fa545c, the current RTL with lean always-running clock trees, reaches 18.8% and 61.3% of 23.29 mW, but its
-sign-off fails on clock slew, ``spi_miso`` setup and ``link_clk`` port skew (``signoff/pending``).
+``signoff/pending``. The current layout, run 38 at 14d0746, passes sign-off too (``SIGNOFF PASS andover``, 29
+passed) and is not signed off for the same reason, with idle at 18.8% and partial load at 61.3% of full load.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 35)
+     - Figure (run 38)
      - Limit
    * - Idle standard-cell power
-     - 23.7% of 24.93 mW at full load
+     - 18.8% of 23.25 mW at full load
      - 18%
    * - Partial-load standard-cell power
-     - 63.6% of full load
+     - 61.3% of full load
      - 60%
 
-The power ratios are a limit of the current clock trees, which draw more than half of the power in every workload.
-At the pins they mean 1.41 mW more at idle, and 0.89 mW more under partial load (run 35), than the specification's
-ratios allow.
+The clock network draws 40% of the standard-cell power at idle and 49% under partial and full load (run 38). At the
+pins the ratios mean 0.18 mW more at idle, and 0.30 mW more under partial load, than the specification's ratios
+allow.

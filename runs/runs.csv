@@ -34,3 +34,5 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 34_release_0193b08,2026-12-21,0193b08,sign-off and release,0.182,0.000,0.073,0,0,3024152,-0.05/-0.59,-1.50/-26.75,-1.47/-23.81,,0.18/0.00
 35_layout_bfd8e76,2026-12-22,bfd8e76,sign-off,0.167,0.000,0.090,0,0,3043942,-0.06/-0.69,-1.50/-38.23,-1.52/-30.24,,0.17/0.00
 36_lean_trees_7fa545c,2026-12-23,7fa545c,sign-off (fails electrical slack clocks),-0.002,-0.002,,0,,3039118,-0.06/-0.62,-1.40/-23.74,-1.49/-24.05,,-0.00/-0.00
+37_tree_repairs_cca2381,2026-12-23,cca2381,sign-off (fails slack),-0.142,-0.142,0.094,0,0,3020950,-0.06/-0.62,-1.32/-26.12,-1.45/-22.14,,-0.14/-0.14
+38_setup_trim_14d0746,2026-12-23,14d0746,sign-off,0.163,0.000,0.094,0,0,3020923,-0.06/-0.62,-1.32/-26.12,-1.45/-22.14,,0.16/0.00

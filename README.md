@@ -9,30 +9,23 @@ which has a 67-pad ring.
 
 <img src="doc/images/andover_routed.png" width="320" alt="Routed chip: eight SRAMs in two columns, receivers on the west and south, the scheduler and builders on the east">
 
-The picture is the routed layout of run 36 (commit 7fa545c), which fails sign-off in three groups; run 35 (bfd8e76) is the last layout that passes it.
+The picture is the routed layout of run 38 (commit 14d0746), which passes sign-off.
 
 ## Status
 
-The design is not signed off. Two layouts stand:
-
-- Run 35 (commit bfd8e76, the RTL before the parser's rule 5, the gap gate's enable and the flush drain were
-  mended) gave `SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Its
-  power check fails at 23.7% idle and 63.6% partial load of 24.93 mW.
-- Run 36 (commit 7fa545c, the current RTL, with the always-running clock nets rebuilt as lean trees) was built with
-  `make signoff SIGNOFF_FLAGS=--record` in the working checkout on the pinned eight threads. Its power check gives
-  18.8% idle and 61.3% partial load of 23.29 mW, and the power ratios no longer exceed release 1.0's 22.9% and
-  62.6%. Sign-off of this layout fails three groups: `electrical` (clock slew up to 3.08 ns against 2.51 on three
-  pins, 477 fF on one gate output, a fanout of 32), `slack` (`spi_miso` output setup, -0.002 ns) and `clocks`
-  (`link_clk` port skew 0.78 ns against 0.6). These were read from the sign-off run while its DRC was still running.
-  The run record is `runs/36_lean_trees_7fa545c.rst`.
+The design is not signed off, because the project's power check fails; the sign-off command passes the current
+layout. Run 38 (commit 14d0746, the current RTL) was built with `make signoff SIGNOFF_FLAGS=--record` in the working
+checkout on the pinned eight threads, and gave `SIGNOFF PASS andover: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`. The run record is `runs/38_setup_trim_14d0746.rst`. Every own check passes except the
+power check, whose idle and partial-load ratios stay open:
 
 | Item | Best figure | Limit | What limits it |
 |---|---|---|---|
-| Idle and partial-load power | 18.8% and 61.3% of 23.29 mW at full load (run 36) | 18% and 60% | What still runs at idle is mostly the receivers' front-end flops and logic (1.84 mW sequential, 0.82 mW combinational) and 1.73 mW of clock network. Three attempts at the tree level failed before (runs 18 to 20); run 36's lean trees took 1.5 mW off idle power. |
-| Run 36's slew, load and fanout, `spi_miso` setup, `link_clk` port skew | see `signoff/pending` | sign-off limits | not yet diagnosed; run 35's trees met all three |
+| Idle and partial-load power | 18.8% and 61.3% of 23.25 mW at full load (run 38) | 18% and 60% | What still runs at idle is mostly the receivers' front-end flops and logic (1.84 mW sequential, 0.79 mW combinational) and 1.73 mW of clock network. Three attempts at the tree level failed before (runs 18 to 20); run 36's lean trees took 1.5 mW off idle power, and runs 37 and 38 kept them. |
 
-The flow has no ECO script or metal patch outside its own stages, so none is kept for an earlier layout. No
-clean-clone build or `signoff run --release` has been made of run 35 or run 36, so there is no release after 1.0.
+Release 1.0 listed this miss at 22.9% and 62.6%; run 38 does not exceed those figures. The flow has no ECO script
+or metal patch outside its own stages, so none is kept for an earlier layout. No clean-clone build or `signoff run
+--release` has been made of runs 35 to 38, so there is no release after 1.0.
 
 ### Releases
 
@@ -70,54 +63,57 @@ when a reset is set and cleared while `link_clk` is stopped (bench run `stopped_
 without repeated code, and each was proven equivalent to its old form. After release 1.0, three data-path faults
 were mended (bench run `valid_falls`): a fall of `valid` now cuts where it came in a block, a flush runs to its end
 even if its reset bit is cleared early, and a word count is compared only with one of the same data type. The 160
-added flops grew the core to 2404.08 um (run 35). Runs 24 to 34 record the layout work that
-followed, the failed runs too: shared tie cells took utilization from 53.01% to 52.66%, and a last stage at single
-endpoints puts delay cells where hold is still short after the setup repairs.
+added flops grew the core to 2404.08 um (run 35). The gap gate of each receiver then came to open at a block only
+with marks to move, and the read-side flush drain, which the flush mend had left without function, was removed
+(runs 36 to 38). Runs 24 to 38 record the layout work that followed, the failed runs too: shared tie cells took
+utilization from 53.01% to 52.66%, a last stage at single endpoints puts delay cells where hold is still short
+after the setup repairs, lean trees on the always-running clock nets took idle power from 23.7% to 18.8% of full
+load (run 36), and a trim stage swaps hold cells on paths still short of setup on extracted wires (run 38).
 
 ### Targets
 
-The figures are run 35's, the last layout that passes sign-off, except where a row names run 36.
+The figures are run 38's, the current layout, which passes sign-off.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.167 ns | sign-off `slack`, run 35, bfd8e76 |
-| Hold, every mode | no negative slack | met, worst +0.090 ns (`shift` and `capture`, typical corner) | sign-off `slack`, run 35, bfd8e76 |
-| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met | sign-off `slack`, run 35, bfd8e76 |
-| Clock-pin slew, typical | 150 ps | met | sign-off `clocks`, run 35, bfd8e76 |
-| Port skew, `link_clk` | 0.6 ns from the mean | met | sign-off `clocks`, run 35, bfd8e76 |
-| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.11 ns slow, 0.83 typical, 0.67 fast | sign-off `clocks`, run 35, bfd8e76 |
-| Slew and capacitance | Liberty and SDC limits | met | sign-off `electrical`, run 35, bfd8e76 |
-| DRC | clean | clean (863 rules) | sign-off `drc`, run 35, bfd8e76 |
-| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 35, bfd8e76 |
-| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.12%, VSS 0.11%) | sign-off `ir`, run 35, bfd8e76 |
-| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.87%, VSS 0.40% | `make ir-check`, run 35, bfd8e76 |
-| Scan shift through every chain | every bit at its cycle | 8 chains of 789 flops, 17 lockup latches, no mismatch | `make scan-check`, run 35, bfd8e76 |
-| Idle standard-cell power | at most 18% of full load | 18.8% of 23.29 mW (open); run 35: 23.7% of 24.93 mW | `make power-check`, routed netlist, run 36, 7fa545c |
-| Partial-load standard-cell power | at most 60% of full load | 61.3% (open); run 35: 63.6% | `make power-check`, routed netlist, run 36, 7fa545c |
-| Flops behind a clock gate | at least 90% | 98.4% (6,211 of 6,312 flops) | `make gating-check`, run 35, bfd8e76 |
-| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 35, bfd8e76 |
-| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 35, bfd8e76 |
-| Utilization | 52%, one point of room | 52.67% routed | `make utilization`, run 35, bfd8e76 |
-| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 35, bfd8e76 |
-| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 41,666 with 4 contexts | sign-off `size`, run 35, bfd8e76 |
-| Line and branch coverage | 90% each | 99.0%, 98.0% | sign-off `coverage`, run 35, bfd8e76 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 85% (17 of 20, three others equivalent) | sign-off `mutants` on the current RTL, run 36, 7fa545c |
-| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 35, bfd8e76 |
+| Setup, every mode, slow to fast corner | no negative slack | met, worst +0.163 ns (`func`, slow corner) | sign-off `slack`, run 38, 14d0746 |
+| Hold, every mode | no negative slack | met, worst +0.094 ns (`func`, fast corner) | sign-off `slack`, run 38, 14d0746 |
+| Outputs against the forwarded clocks, `spi_miso` | 4.5 ns and 40 ns budgets | met; `spi_miso` keeps +0.314 ns | sign-off `slack`, run 38, 14d0746 |
+| Clock-pin slew, typical | 150 ps | 111.8 ps | sign-off `clocks`, run 38, 14d0746 |
+| Port skew, `link_clk` | 0.6 ns from the mean | 0.39 ns slow, 0.26 typical, 0.25 fast | sign-off `clocks`, run 38, 14d0746 |
+| Port skew, `shift` and `capture` | 1.5 ns from the mean | 1.00 ns slow, 0.68 typical, 0.53 fast | sign-off `clocks`, run 38, 14d0746 |
+| Slew, capacitance and fanout | Liberty and SDC limits | met, no pin over | sign-off `electrical`, run 38, 14d0746 |
+| DRC | clean | clean (863 rules) | sign-off `drc`, run 38, 14d0746 |
+| LVS, equivalence, gate simulation, crossings | clean | pass | sign-off, run 38, 14d0746 |
+| Static IR drop, sign-off | 1.6% at full-load power | pass (VDD 0.12%, VSS 0.10%) | sign-off `ir`, run 38, 14d0746 |
+| Static IR drop per rail, 1.25 times full load | 2% | VDD 0.58%, VSS 0.35% | `make ir-check`, run 38, 14d0746 |
+| Scan shift through every chain | every bit at its cycle | 8 chains of 788 or 789 flops, 17 lockup latches, no mismatch | `make scan-check`, run 38, 14d0746 |
+| Idle standard-cell power | at most 18% of full load | 18.8% of 23.25 mW (open) | `make power-check`, routed netlist, run 38, 14d0746 |
+| Partial-load standard-cell power | at most 60% of full load | 61.3% (open) | `make power-check`, routed netlist, run 38, 14d0746 |
+| Flops behind a clock gate | at least 90% | 98.4% (6,207 of 6,308 flops) | `make gating-check`, run 38, 14d0746 |
+| SRAM enables at idle and on idle links | none | none | `make sram-idle-check`, run 38, 14d0746 |
+| Control outputs after reset (Icarus, four-state) | never unknown | none unknown | `make reset-x-check`, run 38, 14d0746 |
+| Utilization | 52%, one point of room | 52.3% routed | `make utilization`, run 38, 14d0746 |
+| Throughput at full load | 1.0 byte per cycle, no line lost | 1.0 byte per cycle, 0 lines lost | sign-off `bench`, run 38, 14d0746 |
+| Logic cells (sign-off count) | nearest 32,000 with 4 to 16 contexts | 41,511 with 4 contexts | sign-off `size`, run 38, 14d0746 |
+| Line and branch coverage | 90% each | 99.0%, 98.0% | sign-off `coverage`, run 38, 14d0746 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 85% (17 of 20, three others equivalent) | sign-off `mutants`, run 38, 14d0746 |
+| Hand-off views, read back | every view | all read back: GDS, LEF, Liberty and SPEF at three corners, SDC of four modes, three netlists | `make views views-bad`, run 38, 14d0746 |
 
 ### Power and IR drop of the three workloads
 
-Final netlist of run 35, with its parasitics at the typical corner, in each workload's window of the bench run. The
+Final netlist of run 38, with its parasitics at the typical corner, in each workload's window of the bench run. The
 SRAM and pad figures rest on their Liberty views alone, so they are estimates. The IR drop is the static drop of
 each core rail from the supply pads, for the power of the window, scaled where the row says so. The worst VDD drop
-under load sits at a scheduler clock gate near (2093, 1705) um, and at idle at a `core_clk` tree buffer.
+sits in every workload at `ungated_leaf_0`, a leaf buffer of the always-running `core_clk` net near (2097, 1198) um.
 
 | Workload | Standard cells (mW) | Of full load | SRAMs (mW, estimate) | Pads (mW, estimate) | IR drop VDD | IR drop VSS |
 |---|---|---|---|---|---|---|
-| Full load | 24.93 | 100.0% | 0.783 | 92.9 | 0.69% | 0.32% |
-| Partial load | 15.85 | 63.6% | 0.393 | 46.2 | 0.34% | 0.24% |
-| Idle | 5.90 | 23.7% | 0.005 | 0.1 | 0.19% | 0.14% |
-| Full load x1.25 (limit 2%) | | | | | 0.87% | 0.40% |
-| Memory BIST, link 0's pair | | | | | 0.40% | 0.43% |
+| Full load | 23.25 | 100.0% | 0.783 | 92.9 | 0.46% | 0.28% |
+| Partial load | 14.25 | 61.3% | 0.393 | 46.2 | 0.39% | 0.21% |
+| Idle | 4.36 | 18.8% | 0.005 | 0.1 | 0.34% | 0.14% |
+| Full load x1.25 (limit 2%) | | | | | 0.58% | 0.35% |
+| Memory BIST, link 0's pair | | | | | 0.43% | 0.43% |
 
 ## Building and testing
 
