@@ -9,6 +9,11 @@ set cell_delay {slow 0.5 fast 0.22}
 set setup_margin 0.15
 set most_cells 4
 
+proc pin_setup_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack] 0]
+  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
+}
+
 # The stage before this one runs the setup trim alone, with an empty list
 if {[info exists ::env(ENDS_TRIM)] && $::env(ENDS_TRIM)} {
   source flow/setup_trim.tcl
@@ -41,11 +46,6 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-
-proc pin_setup_slack {pin} {
-  set path_end [lindex [find_timing_paths -path_delay max -to $pin -sort_by_slack] 0]
-  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
-}
 
 # A delay cell goes beside its pin: at a cell's origin, or at the pin itself on an SRAM, whose origin can lie
 # hundreds of microns from it

@@ -11,11 +11,6 @@ set trim_cells 3
 set trimmed 0
 set trim_left 0
 
-proc endpoint_setup_slack {endpoint} {
-  set path_end [lindex [find_timing_paths -path_delay max -to $endpoint -sort_by_slack] 0]
-  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
-}
-
 set trim_endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $trim_floor] {get_property $path_end endpoint}]
 foreach endpoint $trim_endpoints {
@@ -59,7 +54,7 @@ foreach endpoint $trim_endpoints {
     # Timing is brought up to date before a path is read again, or reading it can crash this OpenROAD build
     report_tns
   }
-  set slack [endpoint_setup_slack $endpoint]
+  set slack [pin_setup_slack $endpoint]
   if {$slack < $trim_floor} {
     puts [format "Trim: %s keeps %.3f ns of setup" $name $slack]
     incr trim_left
