@@ -52,3 +52,7 @@ The ratios stay over the requirements' 18% and 60% and below release 1.0's liste
 (6,207 of 6,308 flops), no SRAM enable at idle or on idle links, no control output unknown after reset,
 utilization 52.3%, scan shift through all eight chains with no mismatch, and IR drop at 1.25 times full load of
 0.58% on VDD and 0.35% on VSS (limit 2%) passed.
+
+e443fcd, which makes the trim call the hold stage's own setup-slack procedure, was rebuilt from the trim stage on
+the same thread count: the trim and hold databases came out with the same sha256 as run 38's, so its final
+database and GDS are run 38's.
